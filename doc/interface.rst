@@ -184,20 +184,24 @@ The tracker has TRACKER_ENTRIES entries, TRACKER_ENTRIES / 16 for each die (four
      - passes when
      - otherwise
    * - an entry with the tag
-     - the stream owns the entry and the index equals its next expected index
+     - the entry is open, the stream owns it and the index equals its next expected index
      - order error
    * - no entry with the tag
      - the index is 0, no entry of the die is open, and an entry is free
      - order error; but a lookup that finds only that no entry is free waits, with nothing reported, until one frees
 
+A die changes streams only between units, but the sender may start the next unit on the other stream as soon as the last beat of the open unit has gone, before that unit's commit. So a lookup also waits while the other intake holds a plane-page of the same die between a passing lookup and its commit or drop, and when both intakes look up one die in the same cycle the read-back intake waits. Without this wait a correct plane-page would be refused as an order error.
+
 A commit applies the same rules to the table as it is in that cycle, and on a passing miss allocates the lowest free entry of the die. The allocation records the tag, the owner stream, the planes and page size in force, and the first header as the unit's descriptor. An entry keeps those settings until it is freed.
 
 Each plane-page that fails is consumed to its end, nothing of it is stored, its slot is released and one report is sent.
 
+Units of one die are programmed in the order of their first commits. A unit whose first plane-page is dropped loses its place, so a later unit of the same die can go ahead of it. A sender that needs word-line order across units waits for the unit-complete report before it opens the next unit.
+
 Configuration
 -------------
 
-A configuration packet is applied only on an idle block. From its last beat both intakes hold new plane-page headers. Once no lookup or commit is in flight, the tracker is empty, no slot is owned and the status queue has room, the setting is applied and answered in the same cycle, and the intakes are released. If any unit is open or staged, the answer is busy and nothing changes. Planes other than 1, 2 and 4, or page sizes other than 4, 8 and 16 KB, are answered refused and nothing changes. A configuration packet with a bad CRC is answered with a CRC error.
+A configuration packet is applied only on an idle block. From its last beat both intakes hold new plane-page headers. Once no lookup or commit is in flight (a plane-page waiting for a slot counts as in flight), the tracker is empty, no slot is owned and the status queue has room, the setting is applied and answered in the same cycle, and the intakes are released. If any unit is open or staged, the answer is busy and nothing changes. Planes other than 1, 2 and 4, or page sizes other than 4, 8 and 16 KB, are answered refused and nothing changes. A configuration packet with a bad CRC is answered with a CRC error.
 
 Status stream
 -------------
@@ -261,7 +265,7 @@ Every report is one 64-bit word.
 
 Identity fields of an error report are those of the plane-page's first header. A format error whose header is not a sector header has zero identity fields.
 
-After a CRC or format error in a sector, the intake consumes the rest of the plane-page: it counts out the sectors that the page size gives, and a sector whose `last` is misplaced is read up to the next `last`. The sender's resend starts at the next plane-page boundary with sector 0. A sector number is checked against the one expected, so a resend that starts elsewhere is refused with a format error.
+After a CRC or format error in a sector, the intake consumes the rest of the plane-page: it counts out the sectors that the page size gives, and a sector whose `last` is misplaced is read up to the next `last`. If the trailer of a plane-page's last sector lacks its `last`, the discard runs on into the next sector, which is lost as well and reported in its turn, usually as a format error for its sector number. The sender's resend starts at the next plane-page boundary with sector 0. A sector number is checked against the one expected, so a resend that starts elsewhere is refused with a format error.
 
 Reports from the two intakes and the sequencer are queued in the order they arise; where two arise in one cycle, the sequencer's goes first, then the host's, then the read-back's. The queue holds eight. When it is full, the sequencer holds its next unit completion and each intake holds its next report, and each holds its own traffic until the report is taken.
 
