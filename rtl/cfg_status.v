@@ -1,0 +1,192 @@
+// Configuration and status. A configuration packet from the host intake holds both intakes at
+// their next first header until both are between plane-pages and the status queue has room; it
+// is then refused, answered busy or applied, and the answer queued in the same cycle. Reports
+// enter an eight-entry queue, the sequencer's first, then the host's, then the read-back's
+// within a cycle, and a source whose report finds no room holds it.
+`default_nettype none
+
+module cfg_status (
+  input  wire        clk,
+  input  wire        rst,
+  // Verilator lint_off UNUSEDSIGNAL
+  input  wire        cg_test,       // no clock gate in this unit
+  // Verilator lint_on UNUSEDSIGNAL
+  // configuration packet from the host intake
+  input  wire        cfg_valid,
+  input  wire [31:0] cfg_value,
+  output reg         cfg_hold,
+  input  wire        host_idle,
+  input  wire        rb_idle,
+  input  wire        seq_idle,
+  input  wire        tracker_empty,
+  input  wire        slots_empty,
+  output reg  [1:0]  cfg_planes,
+  output reg  [1:0]  cfg_size,
+  output reg  [15:0] cfg_die_map,
+  // reports: identity is {die, plane, page, mode, sector, word line}
+  input  wire        seq_valid,
+  input  wire        seq_owner,
+  input  wire [26:0] seq_ident,
+  input  wire [31:0] seq_tag,
+  output wire        seq_ack,
+  input  wire        host_valid,
+  input  wire [3:0]  host_code,
+  input  wire [26:0] host_ident,
+  output wire        host_ack,
+  input  wire        rb_valid,
+  input  wire [3:0]  rb_code,
+  input  wire [26:0] rb_ident,
+  output wire        rb_ack,
+  // status stream
+  output wire        st_valid,
+  input  wire        st_ready,
+  output wire [63:0] st_data,
+  output wire        queue_empty
+);
+
+  localparam [3:0] CODE_COMPLETE = 4'd1;
+  localparam [3:0] CODE_APPLIED  = 4'd6;
+  localparam [3:0] CODE_BUSY     = 4'd7;
+  localparam [3:0] CODE_REFUSED  = 4'd8;
+
+  // requested configuration
+  reg [31:0] request;
+
+  wire [2:0] req_planes = request[2:0];
+  wire [7:0] req_kb = request[15:8];
+  wire       planes_ok = (req_planes == 3'd1) | (req_planes == 3'd2) | (req_planes == 3'd4);
+  wire       kb_ok = (req_kb == 8'd4) | (req_kb == 8'd8) | (req_kb == 8'd16);
+  wire       busy = ~tracker_empty | ~slots_empty;
+  wire [3:0] answer = ~(planes_ok & kb_ok) ? CODE_REFUSED : busy ? CODE_BUSY : CODE_APPLIED;
+
+  // Queue: eight entries in all, counting the entry registers and the two output registers.
+  // Reports taken in a cycle wait one cycle in the entry registers, one for each source, and
+  // the output registers take turns at the port, so st_ready reaches only their valid bits.
+  reg [2:0]   entry_valid;
+  reg [191:0] entry_word;
+  reg [23:0]  entry_slot;
+  reg [511:0] store;
+  reg [2:0]   wr_ptr;
+  reg [2:0]   rd_ptr;
+  reg [3:0]   stored;
+  reg [3:0]   room;
+  reg [1:0]   out_valid;
+  reg [127:0] out_data;
+  reg         out_turn;
+  reg         fill_turn;
+
+  // admission in priority order
+  wire       seq_in = seq_valid & (room != 4'd0);
+  wire [3:0] room_host = room - {3'd0, seq_in};
+  // An apply also waits for the sequencer, so that a last unit-complete report goes out first.
+  wire       settled = host_idle & rb_idle & (seq_idle | (answer != CODE_APPLIED));
+  wire       answer_in = cfg_hold & settled & (room_host != 4'd0);
+  wire       host_in = host_valid & (room_host != 4'd0);
+  wire       host_push = host_in | answer_in;
+  wire [3:0] room_rb = room_host - {3'd0, host_push};
+  wire       rb_in = rb_valid & (room_rb != 4'd0);
+
+  wire [63:0] seq_word = {CODE_COMPLETE, seq_owner, seq_ident, seq_tag};
+  wire [63:0] host_word = answer_in ? {answer, 28'd0, request} : {host_code, 1'b0, host_ident, 32'd0};
+  wire [63:0] rb_word = {rb_code, 1'b1, rb_ident, 32'd0};
+
+  wire [3:0] taken_in = {3'd0, seq_in} + {3'd0, host_push} + {3'd0, rb_in};
+
+  // Store places of the reports taken now, one-hot for each source, worked out a cycle ahead
+  // of the write so that the store's selects come straight from registers.
+  wire [3:0] pushes = {3'd0, entry_valid[0]} + {3'd0, entry_valid[1]} + {3'd0, entry_valid[2]};
+  wire [2:0] seq_pos = wr_ptr + pushes[2:0];
+  wire [2:0] host_pos = seq_pos + {2'd0, seq_in};
+  wire [2:0] rb_pos = host_pos + {2'd0, host_push};
+  wire [23:0] slot_next = {{8{rb_in}} & (8'd1 << rb_pos), {8{host_push}} & (8'd1 << host_pos), {8{seq_in}} & (8'd1 << seq_pos)};
+
+  // port side
+  wire taken = out_valid[out_turn] & st_ready;
+  wire fill = (stored != 4'd0) & ~out_valid[fill_turn];
+
+  // configuration
+  always @(posedge clk) begin
+    if (rst) begin
+      cfg_hold <= 1'b0;
+      cfg_planes <= 2'd2;
+      cfg_size <= 2'd2;
+      cfg_die_map <= 16'hFFFF;
+    end else begin
+      if (cfg_valid)
+        cfg_hold <= 1'b1;
+      else if (answer_in)
+        cfg_hold <= 1'b0;
+      if (answer_in && answer == CODE_APPLIED) begin
+        cfg_planes <= req_planes[2] ? 2'd2 : req_planes[1] ? 2'd1 : 2'd0;
+        cfg_size <= req_kb[4] ? 2'd2 : req_kb[3] ? 2'd1 : 2'd0;
+        cfg_die_map <= request[31:16];
+      end
+    end
+  end
+
+  // The value is steady while the packet's trailer is checked, so it loads until the hold.
+  always @(posedge clk) begin
+    if (~cfg_hold)
+      request <= cfg_value;
+  end
+
+  // queue pointers, counts and output registers
+  always @(posedge clk) begin
+    if (rst) begin
+      entry_valid <= 3'b000;
+      entry_slot <= 24'd0;
+      wr_ptr <= 3'd0;
+      rd_ptr <= 3'd0;
+      stored <= 4'd0;
+      room <= 4'd8;
+      out_valid <= 2'b00;
+      out_turn <= 1'b0;
+      fill_turn <= 1'b0;
+    end else begin
+      entry_valid <= {rb_in, host_push, seq_in};
+      entry_slot <= slot_next;
+      wr_ptr <= wr_ptr + pushes[2:0];
+      stored <= stored + pushes - {3'd0, fill};
+      room <= room - taken_in + {3'd0, taken};
+      if (fill) begin
+        rd_ptr <= rd_ptr + 3'd1;
+        fill_turn <= ~fill_turn;
+      end
+      if (taken)
+        out_turn <= ~out_turn;
+      if (fill)
+        out_valid[fill_turn] <= 1'b1;
+      if (taken)
+        out_valid[out_turn] <= 1'b0;
+    end
+  end
+
+  integer i;
+
+  always @(posedge clk) begin
+    entry_word <= {rb_word, host_word, seq_word};
+    for (i = 0; i < 8; i = i + 1) begin
+      if (entry_slot[i])
+        store[64*i +: 64] <= entry_word[63:0];
+      else if (entry_slot[8 + i])
+        store[64*i +: 64] <= entry_word[127:64];
+      else if (entry_slot[16 + i])
+        store[64*i +: 64] <= entry_word[191:128];
+    end
+    // an empty output register follows the queue's head, so that it holds it once filled
+    if (~out_valid[0])
+      out_data[63:0] <= store[64*rd_ptr +: 64];
+    if (~out_valid[1])
+      out_data[127:64] <= store[64*rd_ptr +: 64];
+  end
+
+  assign seq_ack = seq_in;
+  assign host_ack = host_in;
+  assign rb_ack = rb_in;
+  assign st_valid = out_valid[out_turn] & ~rst;
+  assign st_data = out_turn ? out_data[127:64] : out_data[63:0];
+  assign queue_empty = room == 4'd8;
+
+endmodule
+
+`default_nettype wire

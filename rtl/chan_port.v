@@ -1,0 +1,199 @@
+// Channel port: 128-bit words from the read crossbar wait in a 4-word FIFO and leave as
+// 32-bit beats, bits [127:96] first, through the port register, one beat a cycle while
+// ch_ready is high. The plane-page's CRC-32/MPEG-2 is folded in as each beat enters the
+// port register, so ch_crc holds the whole plane-page's CRC while ch_last is shown. The
+// identity of the current and the next plane-page sits in a 2-deep queue whose head drives
+// the sideband and pops when the last beat is taken, so it changes only between plane-pages.
+`default_nettype none
+
+module chan_port (
+  input  wire         clk,
+  input  wire         rst,
+  input  wire         cg_test,
+  input  wire         bist_on,
+  input  wire [127:0] word,
+  input  wire         word_valid,
+  input  wire         word_last,
+  output wire         word_taken,
+  input  wire         id_push,
+  input  wire [3:0]   id_die,
+  input  wire [1:0]   id_plane,
+  input  wire [1:0]   id_page,
+  input  wire         id_mode,
+  input  wire [6:0]   id_unit,
+  input  wire [15:0]  id_wl,
+  output wire         id_full,
+  output wire         page_done,
+  output wire         ch_valid,
+  input  wire         ch_ready,
+  output wire [31:0]  ch_data,
+  output wire         ch_last,
+  output wire [31:0]  ch_crc,
+  output wire [3:0]   ch_die,
+  output wire [1:0]   ch_plane,
+  output wire [1:0]   ch_page,
+  output wire         ch_mode,
+  output wire [6:0]   ch_unit,
+  output wire [15:0]  ch_wl
+);
+
+  // control state; read pointer and beat are one-hot to keep the gearbox select shallow
+  reg [1:0] wr_ptr;
+  reg [3:0] head_sel;
+  reg [2:0] fifo_count;
+  reg [3:0] beat_sel;
+  reg       port_valid;
+  reg       port_last;
+  reg       page_start;
+  reg [1:0] id_count;
+  reg       word_taken_q;
+  reg       page_done_q;
+
+  // data state
+  reg [127:0] fifo_word [0:3];
+  reg [3:0]   fifo_last;
+  reg [31:0]  port_data;
+  reg [31:0]  crc;
+  reg [31:0]  id_head;
+  reg [31:0]  id_next;
+
+  // handshake; rst is left out of accept because every register it steers is reset anyway
+  wire fifo_nonempty = fifo_count != 3'd0;
+  wire accept = port_valid & ~bist_on & ch_ready;
+  wire advance = ~port_valid | accept;
+  wire take = advance & fifo_nonempty;
+  wire word_end = beat_sel[3];
+  wire pop = take & word_end;
+  wire page_end = accept & port_last;
+
+  // gearbox
+  reg [127:0] head_word;
+  reg         head_last;
+  reg [31:0]  beat_data;
+  integer     e;
+
+  always @* begin
+    head_word = 128'd0;
+    head_last = 1'b0;
+    for (e = 0; e < 4; e = e + 1) begin
+      head_word = head_word | ({128{head_sel[e]}} & fifo_word[e]);
+      head_last = head_last | (head_sel[e] & fifo_last[e]);
+    end
+    beat_data = ({32{beat_sel[0]}} & head_word[127:96])
+              | ({32{beat_sel[1]}} & head_word[95:64])
+              | ({32{beat_sel[2]}} & head_word[63:32])
+              | ({32{beat_sel[3]}} & head_word[31:0]);
+  end
+
+  // CRC restarts on the first beat of each plane-page
+  wire [31:0] crc_base = page_start ? 32'hFFFFFFFF : crc;
+  wire [31:0] crc_next;
+
+  crc32_32 u_crc (
+    .crc_in (crc_base),
+    .data   (beat_data),
+    .crc_out(crc_next)
+  );
+
+  // control registers
+  always @(posedge clk) begin
+    if (rst) begin
+      wr_ptr <= 2'd0;
+      head_sel <= 4'b0001;
+      fifo_count <= 3'd0;
+      beat_sel <= 4'b0001;
+      port_valid <= 1'b0;
+      port_last <= 1'b0;
+      page_start <= 1'b1;
+      word_taken_q <= 1'b0;
+      page_done_q <= 1'b0;
+    end else begin
+      if (word_valid)
+        wr_ptr <= wr_ptr + 2'd1;
+      if (pop)
+        head_sel <= {head_sel[2:0], head_sel[3]};
+      fifo_count <= fifo_count + {2'd0, word_valid} - {2'd0, pop};
+      if (take)
+        beat_sel <= {beat_sel[2:0], beat_sel[3]};
+      if (advance)
+        port_valid <= fifo_nonempty;
+      if (take) begin
+        port_last <= head_last & word_end;
+        page_start <= head_last & word_end;
+      end
+      word_taken_q <= pop;
+      page_done_q <= page_end;
+    end
+  end
+
+  // identity queue count
+  always @(posedge clk) begin
+    if (rst)
+      id_count <= 2'd0;
+    else if (id_push & ~page_end)
+      id_count <= id_count + 2'd1;
+    else if (page_end & ~id_push)
+      id_count <= id_count - 2'd1;
+  end
+
+  // data registers, gated while the port is empty
+  wire port_clk;
+
+  clock_gate u_cg_port (
+    .clk    (clk),
+    .en     (word_valid | id_push | port_valid | fifo_nonempty | rst | bist_on),
+    .test_en(cg_test),
+    .gclk   (port_clk)
+  );
+
+  always @(posedge port_clk) begin
+    if (word_valid) begin
+      fifo_word[wr_ptr] <= word;
+      fifo_last[wr_ptr] <= word_last;
+    end
+  end
+
+  always @(posedge port_clk) begin
+    if (take) begin
+      port_data <= beat_data;
+      crc <= crc_next;
+    end
+  end
+
+  // identity queue; the head always drives the sideband
+  wire [31:0] id_in = {id_die, id_plane, id_page, id_mode, id_unit, id_wl};
+
+  always @(posedge port_clk) begin
+    if (page_end) begin
+      if (id_push && id_count == 2'd1)
+        id_head <= id_in;
+      else
+        id_head <= id_next;
+      if (id_push)
+        id_next <= id_in;
+    end else if (id_push) begin
+      if (id_count == 2'd0)
+        id_head <= id_in;
+      else
+        id_next <= id_in;
+    end
+  end
+
+  // outputs
+  assign word_taken = word_taken_q;
+  assign page_done = page_done_q;
+  assign id_full = id_count == 2'd2;
+  assign ch_valid = port_valid & ~rst & ~bist_on;
+  assign ch_data = port_data;
+  assign ch_last = port_last;
+  assign ch_crc = crc;
+  assign ch_die = id_head[31:28];
+  assign ch_plane = id_head[27:26];
+  assign ch_page = id_head[25:24];
+  assign ch_mode = id_head[23];
+  assign ch_unit = id_head[22:16];
+  assign ch_wl = id_head[15:0];
+
+endmodule
+
+`default_nettype wire

@@ -1,0 +1,154 @@
+// Descriptor bank: pin registers around one 128x64 macro, with the BIST mux and compare
+`default_nettype none
+
+module desc_bank (
+  input  wire        clk,
+  input  wire        rst,
+  input  wire        cg_test,
+  input  wire        en,
+  input  wire        we,
+  input  wire [6:0]  addr,
+  input  wire [63:0] wdata,
+  output wire [63:0] rd_data,
+  output wire        rd_valid,
+  input  wire        bist_on,
+  input  wire        bist_sel,
+  input  wire        bist_ce,
+  input  wire        bist_we,
+  input  wire [6:0]  bist_addr,
+  input  wire        bist_wbit,
+  input  wire        bist_cmp,
+  input  wire        bist_ebit,
+  output wire        bist_err
+);
+
+  // BIST select, registered here so that its fan-out stays local
+  reg bist_mode;
+
+  always @(posedge clk) begin
+    if (rst)
+      bist_mode <= 1'b0;
+    else
+      bist_mode <= bist_on;
+  end
+
+  // input mux
+  wire        ce_next = bist_mode ? (bist_ce & bist_sel) : en;
+  wire        we_next = bist_mode ? bist_we : we;
+  wire [6:0]  addr_next = bist_mode ? bist_addr : addr;
+  wire [63:0] wdata_next = bist_mode ? {64{bist_wbit}} : wdata;
+
+  // input register, wired straight to the macro pins
+  reg        ram_ce;
+  reg        ram_we;
+  reg [6:0]  ram_addr;
+  reg [63:0] ram_wdata;
+
+  always @(posedge clk) begin
+    if (rst)
+      ram_ce <= 1'b0;
+    else
+      ram_ce <= ce_next;
+  end
+
+  always @(posedge clk) begin
+    if (ce_next) begin
+      ram_we <= we_next;
+      ram_addr <= addr_next;
+    end
+  end
+
+  wire wdata_clk;
+
+  clock_gate u_cg_wdata (
+    .clk    (clk),
+    .en     ((en & we) | rst | bist_on),
+    .test_en(cg_test),
+    .gclk   (wdata_clk)
+  );
+
+  always @(posedge wdata_clk) begin
+    ram_wdata <= wdata_next;
+  end
+
+  // macro
+  wire [63:0] ram_rdata;
+
+  sram_sp_128x64 u_ram (
+    .clk  (clk),
+    .ce   (ram_ce),
+    .we   (ram_we),
+    .addr (ram_addr),
+    .wdata(ram_wdata),
+    .rdata(ram_rdata)
+  );
+
+  // read and compare pipeline
+  reg rd_stage1;
+  reg rd_stage2;
+  reg rd_stage3;
+  reg cmp_stage1;
+  reg cmp_stage2;
+  reg cmp_stage3;
+  reg ebit_stage1;
+  reg ebit_stage2;
+  reg ebit_stage3;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      rd_stage1 <= 1'b0;
+      rd_stage2 <= 1'b0;
+      rd_stage3 <= 1'b0;
+      cmp_stage1 <= 1'b0;
+      cmp_stage2 <= 1'b0;
+      cmp_stage3 <= 1'b0;
+    end else begin
+      rd_stage1 <= en & ~we & ~bist_mode;
+      rd_stage2 <= rd_stage1;
+      rd_stage3 <= rd_stage2;
+      cmp_stage1 <= bist_mode & bist_sel & bist_ce & ~bist_we & bist_cmp;
+      cmp_stage2 <= cmp_stage1;
+      cmp_stage3 <= cmp_stage2;
+    end
+  end
+
+  always @(posedge clk) begin
+    ebit_stage1 <= bist_ebit;
+    ebit_stage2 <= ebit_stage1;
+    ebit_stage3 <= ebit_stage2;
+  end
+
+  // output register
+  wire        rdata_clk;
+  reg  [63:0] out_data;
+
+  clock_gate u_cg_rdata (
+    .clk    (clk),
+    .en     (rd_stage2 | cmp_stage2 | rst | bist_on),
+    .test_en(cg_test),
+    .gclk   (rdata_clk)
+  );
+
+  always @(posedge rdata_clk) begin
+    out_data <= ram_rdata;
+  end
+
+  assign rd_data = out_data;
+  assign rd_valid = rd_stage3;
+
+  // compare against the expected all-zero or all-one word
+  wire mismatch = |(out_data ^ {64{ebit_stage3}});
+  reg  err_q;
+
+  always @(posedge clk) begin
+    if (rst)
+      err_q <= 1'b0;
+    else
+      err_q <= cmp_stage3 & mismatch;
+  end
+
+  assign bist_err = err_q;
+
+endmodule
+
+`default_nettype wire
