@@ -1,0 +1,2023 @@
+// Self-checking testbench of pag
+`timescale 1ns / 1ps
+
+module pag_tb;
+  import pag_tb_pkg::*;
+
+  // The design keeps its default parameters; these mirror them.
+  localparam int TRACKER_ENTRIES = 64;
+  localparam int GROUP = TRACKER_ENTRIES / 16;
+  localparam int MAX_RECORDS = 65536;
+  localparam int FILE_WORDS = 8192;
+  localparam int CYCLE_LIMIT = 400000;
+  localparam int STALL_LIMIT = 25000;
+
+  // ---------------------------------------------------------------------------
+  // Ports
+
+  logic clk;
+  logic rst_n;
+  logic tck;
+  logic trst_n;
+
+  logic in_valid [2];
+  logic in_last [2];
+  logic [127:0] in_data [2];
+  wire in_ready [2];
+
+  wire hw_ready;
+  wire rb_ready;
+  assign in_ready[0] = hw_ready;
+  assign in_ready[1] = rb_ready;
+
+  wire st_valid;
+  logic st_ready;
+  wire [63:0] st_data;
+
+  logic [3:0] ch_ready;
+  wire [3:0] ch_valid;
+  wire [3:0] ch_last;
+  wire [31:0] ch_data [4];
+  wire [31:0] ch_crc [4];
+  wire [3:0] ch_die [4];
+  wire [1:0] ch_plane [4];
+  wire [1:0] ch_page [4];
+  wire [3:0] ch_mode;
+  wire [6:0] ch_unit [4];
+  wire [15:0] ch_wl [4];
+
+  logic tap_sel;
+  logic tap_capture_dr;
+  logic tap_shift_dr;
+  logic tap_update_dr;
+  logic tap_tdi;
+  wire tap_tdo;
+
+  logic scan_en;
+  logic test_mode;
+  logic [47:0] scan_in;
+  wire [47:0] scan_out;
+
+  pag dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .tck(tck),
+    .trst_n(trst_n),
+    .hw_valid(in_valid[0]),
+    .hw_ready(hw_ready),
+    .hw_data(in_data[0]),
+    .hw_last(in_last[0]),
+    .rb_valid(in_valid[1]),
+    .rb_ready(rb_ready),
+    .rb_data(in_data[1]),
+    .rb_last(in_last[1]),
+    .st_valid(st_valid),
+    .st_ready(st_ready),
+    .st_data(st_data),
+    .ch0_valid(ch_valid[0]),
+    .ch0_ready(ch_ready[0]),
+    .ch0_data(ch_data[0]),
+    .ch0_last(ch_last[0]),
+    .ch0_crc(ch_crc[0]),
+    .ch0_die(ch_die[0]),
+    .ch0_plane(ch_plane[0]),
+    .ch0_page(ch_page[0]),
+    .ch0_mode(ch_mode[0]),
+    .ch0_unit(ch_unit[0]),
+    .ch0_wl(ch_wl[0]),
+    .ch1_valid(ch_valid[1]),
+    .ch1_ready(ch_ready[1]),
+    .ch1_data(ch_data[1]),
+    .ch1_last(ch_last[1]),
+    .ch1_crc(ch_crc[1]),
+    .ch1_die(ch_die[1]),
+    .ch1_plane(ch_plane[1]),
+    .ch1_page(ch_page[1]),
+    .ch1_mode(ch_mode[1]),
+    .ch1_unit(ch_unit[1]),
+    .ch1_wl(ch_wl[1]),
+    .ch2_valid(ch_valid[2]),
+    .ch2_ready(ch_ready[2]),
+    .ch2_data(ch_data[2]),
+    .ch2_last(ch_last[2]),
+    .ch2_crc(ch_crc[2]),
+    .ch2_die(ch_die[2]),
+    .ch2_plane(ch_plane[2]),
+    .ch2_page(ch_page[2]),
+    .ch2_mode(ch_mode[2]),
+    .ch2_unit(ch_unit[2]),
+    .ch2_wl(ch_wl[2]),
+    .ch3_valid(ch_valid[3]),
+    .ch3_ready(ch_ready[3]),
+    .ch3_data(ch_data[3]),
+    .ch3_last(ch_last[3]),
+    .ch3_crc(ch_crc[3]),
+    .ch3_die(ch_die[3]),
+    .ch3_plane(ch_plane[3]),
+    .ch3_page(ch_page[3]),
+    .ch3_mode(ch_mode[3]),
+    .ch3_unit(ch_unit[3]),
+    .ch3_wl(ch_wl[3]),
+    .tap_sel(tap_sel),
+    .tap_capture_dr(tap_capture_dr),
+    .tap_shift_dr(tap_shift_dr),
+    .tap_update_dr(tap_update_dr),
+    .tap_tdi(tap_tdi),
+    .tap_tdo(tap_tdo),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Run settings and bookkeeping
+
+  string test_name;
+  int seed;
+  real period_ns;
+  int clk_high_ps;
+  int clk_low_ps;
+  int tck_phase_ps;
+
+  int cyc;
+  int errors;
+  bit trace;
+  int last_activity;
+  bit finished;
+
+  logic [31:0] rng_stream [2];
+  logic [31:0] rng_channel [4];
+  logic [31:0] rng_status;
+  logic [31:0] rng_test;
+
+  // Records: a stimulus record's first and last accepted beat, and whether it is done
+  int rec_first [MAX_RECORDS];
+  int rec_last [MAX_RECORDS];
+  bit rec_done [MAX_RECORDS];
+  logic [63:0] rec_report [MAX_RECORDS];
+  int rec_report_cycle [MAX_RECORDS];
+  int rec_stream_of [MAX_RECORDS];
+  int next_record;
+
+  int marks [256];
+
+  // Expected plane-pages per die, expected reports per intake and per die
+  page_t exp_pages [16][$];
+  report_t exp_reports [2][$];
+  report_t exp_completions [16][$];
+
+  task automatic fail(input string message);
+    errors++;
+    if (errors <= 40) $display("ERROR cycle %0d: %s", cyc, message);
+    if (errors == 40) $display("ERROR further errors are counted only");
+  endtask
+
+  function automatic int new_record();
+    next_record++;
+    return next_record;
+  endfunction
+
+  function automatic int rand_range(inout logic [31:0] state, input int range);
+    state = xorshift(state);
+    return int'(state % 32'(range));
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Clocks
+
+  initial begin
+    clk = 1'b0;
+    wait (clk_high_ps > 0);
+    forever begin
+      #(clk_low_ps * 1ps) clk = 1'b1;
+      #(clk_high_ps * 1ps) clk = 1'b0;
+    end
+  end
+
+  // tck runs at 20 ns from a random phase, so its edges drift against clk
+  initial begin
+    tck = 1'b0;
+    wait (tck_phase_ps > 0);
+    #(tck_phase_ps * 1ps);
+    forever #10ns tck = ~tck;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Reset tracking
+  //
+  // rst_n is sampled by the first synchronizer flop at the first rising edge
+  // after it changes (edge e). Every ready and valid must be low from edge e+2
+  // through the second edge after release, and the streams must be ready at
+  // the edge after that.
+
+  int reset_fall_edge;
+  int reset_rise_edge;
+  bit rst_sampled;
+  bit reset_seen;
+  bit in_reset_window;
+  bit check_enable;
+
+  // ---------------------------------------------------------------------------
+  // Channel and status ready
+
+  int ch_ready_mode [4];
+  int ch_ready_percent [4];
+  int ch_release [4];
+  int st_ready_mode;
+  int st_ready_percent;
+
+  always @(negedge clk) begin
+    for (int c = 0; c < 4; c++) begin
+      case (ch_ready_mode[c])
+        READY_HIGH: ch_ready[c] = 1'b1;
+        READY_LOW: ch_ready[c] = 1'b0;
+        READY_HOLD_LAST: ch_ready[c] = !(ch_valid[c] && ch_last[c]) || cyc + 1 >= ch_release[c];
+        default: ch_ready[c] = rand_range(rng_channel[c], 100) < ch_ready_percent[c];
+      endcase
+    end
+    case (st_ready_mode)
+      READY_HIGH: st_ready = 1'b1;
+      READY_LOW: st_ready = 1'b0;
+      default: st_ready = rand_range(rng_status, 100) < st_ready_percent;
+    endcase
+    // Idle stream inputs carry noise that the block must ignore
+    for (int s = 0; s < 2; s++) begin
+      if (!in_valid[s]) begin
+        rng_stream[s] = xorshift(rng_stream[s]);
+        in_data[s] = {rng_stream[s], ~rng_stream[s], rng_stream[s] ^ 32'h0F0F0F0F, 32'(cyc)};
+        in_last[s] = rng_stream[s][7];
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Monitor state
+
+  int accept_count [2];
+  int accept_cycle [2];
+  int final_beats [2][$];
+
+  bit ch_active [4];
+  bit ch_unknown [4];
+  page_t ch_page_now [4];
+  int ch_beat [4];
+  int ch_first_cycle [4];
+  bit ch_ready_all [4];
+  logic [31:0] ch_crc_run [4];
+  logic [127:0] ch_word [4];
+  bit ch_stalled [4];
+  logic [31:0] ch_held_data [4];
+  logic ch_held_last [4];
+  logic [31:0] ch_held_crc [4];
+  logic [33:0] ch_ident [4];
+  logic [33:0] ch_held_ident [4];
+  int ch_done_cycle [4];
+  int ch_ready_low_cycle [4];
+  int ch_beats [4];
+  int ch_first_ever [4];
+  int ch_last_ever [4];
+
+  bit st_stalled;
+  logic [63:0] st_held;
+  int st_blocked_cycle;
+
+  // Tracker entries as seen from outside: allocated by the first plane-page of
+  // a unit, drained with its last plane-page, free once its completion report
+  // has been taken.
+  bit ent_used [TRACKER_ENTRIES];
+  int ent_drained [TRACKER_ENTRIES];
+  int ent_reported [TRACKER_ENTRIES];
+  int die_unit [16];
+  int die_unit_entry [16][$];
+  int die_unit_drained [16][$];
+
+  // Figures
+  int drain_max;
+  int drain_count;
+  int latency_max;
+  int latency_count;
+  int first_channel_beat;
+  int pages_seen;
+  int reports_seen;
+  int straight_checks;
+  int allocation_checks;
+
+  // BIST window: readies and channel valids must be low
+  bit bist_owns_banks;
+
+  function automatic logic [33:0] identity(input int c);
+    return {ch_die[c], ch_plane[c], ch_page[c], ch_mode[c], ch_unit[c], ch_wl[c], 2'b00};
+  endfunction
+
+  function automatic bit other_final_beat_near(input int stream, input int t0);
+    for (int i = 0; i < final_beats[1 - stream].size(); i++)
+      if (final_beats[1 - stream][i] >= t0 - 16 && final_beats[1 - stream][i] <= t0 + 16)
+        return 1;
+    for (int i = 0; i < final_beats[stream].size(); i++)
+      if (final_beats[stream][i] != t0 && final_beats[stream][i] >= t0 - 16
+          && final_beats[stream][i] <= t0 + 16)
+        return 1;
+    return 0;
+  endfunction
+
+  // Tracker entry checks at the first plane-page of a unit
+  task automatic check_allocation(input int c, input page_t p, input int unit);
+    int commit_cycle;
+    int lowest_free;
+    bit occupied;
+    commit_cycle = (p.record > 0 && rec_done[p.record]) ? rec_last[p.record] + 4 : -1;
+    if (unit / GROUP != p.die) begin
+      fail($sformatf("ch%0d die %0d: unit %0d is outside the die's entries %0d to %0d", c,
+                     p.die, unit, p.die * GROUP, p.die * GROUP + GROUP - 1));
+      return;
+    end
+    if (commit_cycle < 0) return;
+    allocation_checks++;
+    lowest_free = -1;
+    for (int e = p.die * GROUP; e < p.die * GROUP + GROUP; e++) begin
+      occupied = ent_used[e] && (ent_drained[e] < 0 || ent_drained[e] > commit_cycle + 24);
+      if (e == unit && occupied)
+        fail($sformatf("ch%0d die %0d wl %h: unit %0d is still held by an undrained unit", c,
+                       p.die, p.wl, unit));
+      if (lowest_free < 0 && (!ent_used[e] || (ent_reported[e] >= 0
+                                               && ent_reported[e] < commit_cycle - 24)))
+        lowest_free = e;
+    end
+    if (lowest_free >= 0 && unit > lowest_free)
+      fail($sformatf("ch%0d die %0d wl %h: unit %0d allocated while entry %0d was free", c,
+                     p.die, p.wl, unit, lowest_free));
+  endtask
+
+  // First beat of a plane-page offered on channel c
+  task automatic start_page(input int c);
+    page_t p;
+    page_t other;
+    int die;
+    int unit;
+    die = int'(ch_die[c]);
+    unit = int'(ch_unit[c]);
+    ch_active[c] = 1;
+    ch_unknown[c] = 0;
+    ch_beat[c] = 0;
+    ch_crc_run[c] = 32'hFFFFFFFF;
+    ch_ready_all[c] = 1;
+    ch_first_cycle[c] = -1;
+    ch_ident[c] = identity(c);
+    if (die / 4 != c) fail($sformatf("ch%0d sends die %0d", c, die));
+    if (trace)
+      $display("TRACE %0d ch%0d starts die %0d plane %0d page %0d mode %0d wl %h unit %0d", cyc, c,
+               die, ch_plane[c], ch_page[c], ch_mode[c], ch_wl[c], unit);
+    if (exp_pages[die].size() == 0) begin
+      fail($sformatf("ch%0d: unexpected plane-page die %0d plane %0d page %0d wl %h", c, die,
+                     ch_plane[c], ch_page[c], ch_wl[c]));
+      ch_unknown[c] = 1;
+      return;
+    end
+    p = exp_pages[die][0];
+    ch_page_now[c] = p;
+
+    // A plane-page staged well before the previous one ended follows it
+    // straight, unless the status queue was holding the sequencer
+    if (p.record > 0 && rec_done[p.record] && ch_done_cycle[c] >= 0
+        && rec_last[p.record] + 16 < ch_done_cycle[c] && st_blocked_cycle < rec_last[p.record] - 4096)
+      straight_checks++;
+    if (p.record > 0 && rec_done[p.record] && ch_done_cycle[c] >= 0
+        && rec_last[p.record] + 16 < ch_done_cycle[c] && cyc != ch_done_cycle[c] + 1
+        && st_blocked_cycle < rec_last[p.record] - 4096)
+      fail($sformatf("ch%0d die %0d wl %h: staged plane-page started %0d cycles after the previous one",
+                     c, die, p.wl, cyc - ch_done_cycle[c]));
+    if (int'(ch_plane[c]) != p.plane || int'(ch_page[c]) != p.page
+        || int'(ch_mode[c]) != p.mode || int'(ch_wl[c]) != p.wl)
+      fail($sformatf("ch%0d die %0d: identity plane %0d page %0d mode %0d wl %h, expected %0d %0d %0d %h",
+                     c, die, ch_plane[c], ch_page[c], ch_mode[c], ch_wl[c], p.plane, p.page,
+                     p.mode, p.wl));
+    if (p.after_mark > 0 && (marks[p.after_mark] < 0 || cyc <= marks[p.after_mark]))
+      fail($sformatf("ch%0d die %0d wl %h plane %0d left before mark %0d", c, die, p.wl, p.plane,
+                     p.after_mark));
+
+    // Commit order between the dies of one channel
+    for (int d = 4 * c; d < 4 * c + 4; d++) begin
+      if (d == die || exp_pages[d].size() == 0) continue;
+      other = exp_pages[d][0];
+      if (other.record > 0 && p.record > 0 && rec_done[other.record] && rec_done[p.record]
+          && rec_last[other.record] + 8 < rec_last[p.record])
+        fail($sformatf("ch%0d: die %0d wl %h sent before die %0d wl %h, committed earlier", c,
+                       die, p.wl, d, other.wl));
+    end
+
+    // Unit entry
+    if (p.unit >= 0 && unit != p.die * GROUP + p.unit)
+      fail($sformatf("ch%0d die %0d wl %h: unit %0d, expected entry %0d of the die", c, die, p.wl,
+                     unit, p.unit));
+    if (p.index == 0) begin
+      check_allocation(c, p, unit);
+      if (unit < TRACKER_ENTRIES) begin
+        ent_used[unit] = 1;
+        ent_drained[unit] = -1;
+        ent_reported[unit] = -1;
+      end
+      die_unit[die] = unit;
+      die_unit_entry[die].push_back(unit);
+      die_unit_drained[die].push_back(-1);
+    end else if (unit != die_unit[die]) begin
+      fail($sformatf("ch%0d die %0d wl %h index %0d: unit %0d, the unit's first plane-page had %0d",
+                     c, die, p.wl, p.index, unit, die_unit[die]));
+    end
+  endtask
+
+  task automatic finish_page(input int c);
+    page_t p;
+    int span;
+    p = ch_page_now[c];
+    ch_active[c] = 0;
+    ch_done_cycle[c] = cyc;
+    if (ch_unknown[c]) return;
+    void'(exp_pages[p.die].pop_front());
+    pages_seen++;
+    if (p.before_mark > 0 && marks[p.before_mark] >= 0 && cyc > marks[p.before_mark])
+      fail($sformatf("ch%0d die %0d wl %h plane %0d finished after mark %0d", c, p.die, p.wl,
+                     p.plane, p.before_mark));
+    if (p.index == p.units - 1 && die_unit[p.die] >= 0 && die_unit[p.die] < TRACKER_ENTRIES) begin
+      ent_drained[die_unit[p.die]] = cyc;
+      if (die_unit_drained[p.die].size() > 0)
+        die_unit_drained[p.die][die_unit_drained[p.die].size() - 1] = cyc;
+    end
+    if (p.sectors == 4 && ch_ready_all[c]) begin
+      span = cyc - ch_first_cycle[c] + 1;
+      drain_count++;
+      if (span > drain_max) drain_max = span;
+      if (span > 4096)
+        fail($sformatf("ch%0d die %0d wl %h: 16 KB plane-page took %0d cycles with ready high",
+                       c, p.die, p.wl, span));
+    end
+  endtask
+
+  task automatic channel_beat(input int c);
+    page_t p;
+    int total;
+    int lane;
+    int t0;
+    logic [31:0] expected;
+    bit contention;
+    p = ch_page_now[c];
+    ch_beats[c]++;
+    if (ch_first_ever[c] < 0) ch_first_ever[c] = cyc;
+    ch_last_ever[c] = cyc;
+    if (first_channel_beat < 0) first_channel_beat = cyc;
+    if (ch_beat[c] == 0) begin
+      ch_first_cycle[c] = cyc;
+      // Latency from the last beat at the intake, when nothing else met the plane-page
+      if (!ch_unknown[c] && p.record > 0 && rec_done[p.record]) begin
+        t0 = rec_last[p.record];
+        contention = ch_done_cycle[c] >= t0 || ch_ready_low_cycle[c] >= t0;
+        for (int d = 4 * c; d < 4 * c + 4; d++)
+          if (d != p.die && exp_pages[d].size() > 0 && exp_pages[d][0].record > 0
+              && rec_done[exp_pages[d][0].record])
+            contention = 1;
+        if (exp_pages[p.die].size() > 1 && exp_pages[p.die][1].record > 0
+            && rec_done[exp_pages[p.die][1].record])
+          contention = 1;
+        if (other_final_beat_near(rec_stream_of[p.record], t0)) contention = 1;
+        if (!contention) begin
+          latency_count++;
+          if (cyc - t0 > latency_max) latency_max = cyc - t0;
+          if (cyc - t0 > 13)
+            fail($sformatf("ch%0d die %0d wl %h: first beat %0d cycles after the last intake beat",
+                           c, p.die, p.wl, cyc - t0));
+        end
+      end
+    end
+    if (ch_unknown[c]) begin
+      if (ch_last[c]) finish_page(c);
+      return;
+    end
+    total = p.sectors * 1024;
+    lane = ch_beat[c] % 4;
+    if (lane == 0)
+      ch_word[c] = data_beat(p.tag, ch_beat[c] / 1024, (ch_beat[c] % 1024) / 4, p.variant);
+    expected = ch_word[c][127 - 32 * lane -: 32];
+    ch_crc_run[c] = crc_update32(ch_crc_run[c], expected);
+    if (ch_data[c] !== expected)
+      fail($sformatf("ch%0d die %0d wl %h plane %0d page %0d beat %0d: data %h, expected %h", c,
+                     p.die, p.wl, p.plane, p.page, ch_beat[c], ch_data[c], expected));
+    if (ch_last[c] !== (ch_beat[c] == total - 1))
+      fail($sformatf("ch%0d die %0d wl %h beat %0d of %0d: last %b", c, p.die, p.wl, ch_beat[c],
+                     total, ch_last[c]));
+    if (ch_beat[c] == total - 1 || ch_last[c]) begin
+      if (ch_beat[c] == total - 1) begin
+        if (ch_crc_run[c] != p.crc)
+          fail($sformatf("testbench and model disagree on the CRC of tag %h: %h against %h",
+                         p.tag, ch_crc_run[c], p.crc));
+        if (ch_crc[c] !== p.crc)
+          fail($sformatf("ch%0d die %0d wl %h plane %0d page %0d: crc %h, expected %h", c, p.die,
+                         p.wl, p.plane, p.page, ch_crc[c], p.crc));
+      end
+      finish_page(c);
+      return;
+    end
+    ch_beat[c]++;
+  endtask
+
+  task automatic status_accept(input logic [63:0] word);
+    report_t r;
+    int code;
+    int die;
+    int source;
+    bit match;
+    code = int'(word[63:60]);
+    die = int'(word[58:55]);
+    source = int'(word[59]);
+    if (code == ST_UNIT_COMPLETE) begin
+      if (exp_completions[die].size() == 0) begin
+        fail($sformatf("unexpected unit completion %h", word));
+        return;
+      end
+      r = exp_completions[die].pop_front();
+      if (die_unit_entry[die].size() > 0) begin
+        int unit;
+        int drained;
+        unit = die_unit_entry[die].pop_front();
+        drained = die_unit_drained[die].pop_front();
+        if (drained < 0 || drained >= cyc)
+          fail($sformatf("unit complete %h before the unit's last plane-page left", word));
+        if (unit < TRACKER_ENTRIES && ent_drained[unit] == drained) ent_reported[unit] = cyc;
+      end
+    end else begin
+      if (exp_reports[source].size() == 0) begin
+        fail($sformatf("unexpected status word %h", word));
+        return;
+      end
+      r = exp_reports[source].pop_front();
+    end
+    if (trace) $display("TRACE %0d status %h", cyc, word);
+    reports_seen++;
+    match = (word & r.mask) == (r.word & r.mask);
+    if (!match && r.alternate_code != 0) begin
+      logic [63:0] other;
+      other = r.word;
+      other[63:60] = 4'(r.alternate_code);
+      match = (word & r.mask) == (other & r.mask);
+    end
+    if (!match)
+      fail($sformatf("status word %h, expected %h (mask %h)", word, r.word, r.mask));
+    if (r.record > 0) begin
+      rec_report[r.record] = word;
+      rec_report_cycle[r.record] = cyc;
+    end
+  endtask
+
+  task automatic flush_expectations();
+    for (int d = 0; d < 16; d++) begin
+      exp_pages[d].delete();
+      exp_completions[d].delete();
+      die_unit_entry[d].delete();
+      die_unit_drained[d].delete();
+      die_unit[d] = -1;
+    end
+    exp_reports[0].delete();
+    exp_reports[1].delete();
+    for (int e = 0; e < TRACKER_ENTRIES; e++) begin
+      ent_used[e] = 0;
+      ent_drained[e] = -1;
+      ent_reported[e] = -1;
+    end
+    for (int c = 0; c < 4; c++) begin
+      ch_active[c] = 0;
+      ch_stalled[c] = 0;
+    end
+    st_stalled = 0;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Monitor: every rising edge of clk
+
+  always @(posedge clk) begin
+    cyc = cyc + 1;
+
+    // Reset window
+    if (!rst_n && rst_sampled) begin
+      reset_fall_edge = cyc;
+      reset_rise_edge = -1;
+    end
+    if (rst_n && !rst_sampled && reset_fall_edge >= 0) reset_rise_edge = cyc;
+    rst_sampled = rst_n;
+    in_reset_window = reset_fall_edge >= 0 && cyc >= reset_fall_edge + 2
+                      && (reset_rise_edge < 0 || cyc <= reset_rise_edge + 1);
+    if (in_reset_window && cyc == reset_fall_edge + 2) begin
+      // Everything in flight is lost without a report
+      flush_expectations();
+      reset_seen = 1;
+      check_enable = 1;
+    end
+
+    if (check_enable) begin
+      if ($isunknown({hw_ready, rb_ready, st_valid, ch_valid}))
+        fail($sformatf("unknown control output: hw_ready %b rb_ready %b st_valid %b ch_valid %b",
+                       hw_ready, rb_ready, st_valid, ch_valid));
+      if (in_reset_window) begin
+        if (hw_ready !== 1'b0 || rb_ready !== 1'b0 || st_valid !== 1'b0 || ch_valid !== 4'b0)
+          fail($sformatf("port active in reset: hw_ready %b rb_ready %b st_valid %b ch_valid %b",
+                         hw_ready, rb_ready, st_valid, ch_valid));
+      end else if (reset_rise_edge >= 0 && cyc == reset_rise_edge + 2) begin
+        if (hw_ready !== 1'b1 || rb_ready !== 1'b1)
+          fail($sformatf("streams not ready in the first cycle after reset: hw %b rb %b",
+                         hw_ready, rb_ready));
+      end
+      if (bist_owns_banks && (hw_ready !== 1'b0 || rb_ready !== 1'b0 || ch_valid !== 4'b0))
+        fail($sformatf("port active while BIST owns the banks: hw_ready %b rb_ready %b ch_valid %b",
+                       hw_ready, rb_ready, ch_valid));
+    end
+
+    // Stream inputs
+    for (int s = 0; s < 2; s++) begin
+      if (in_valid[s] && in_ready[s] === 1'b1) begin
+        accept_count[s]++;
+        accept_cycle[s] = cyc;
+        last_activity = cyc;
+      end
+    end
+
+    // Channels
+    for (int c = 0; c < 4; c++) begin
+      if (!ch_ready[c]) ch_ready_low_cycle[c] = cyc;
+      if (!check_enable) continue;
+      if (in_reset_window) begin
+        ch_active[c] = 0;
+        ch_stalled[c] = 0;
+        continue;
+      end
+      if (ch_stalled[c]) begin
+        if (ch_valid[c] !== 1'b1)
+          fail($sformatf("ch%0d valid fell before its beat was taken", c));
+        else if (ch_data[c] !== ch_held_data[c] || ch_last[c] !== ch_held_last[c]
+                 || identity(c) !== ch_held_ident[c] || (ch_held_last[c] && ch_crc[c] !== ch_held_crc[c]))
+          fail($sformatf("ch%0d beat changed while not taken", c));
+      end
+      if (ch_valid[c] === 1'b1) begin
+        if ($isunknown({ch_data[c], ch_last[c], identity(c)}))
+          fail($sformatf("ch%0d unknown data or identity while valid", c));
+        if (!ch_active[c]) start_page(c);
+        else if (identity(c) !== ch_ident[c])
+          fail($sformatf("ch%0d identity changed inside a plane-page", c));
+        if (ch_active[c] && ch_first_cycle[c] >= 0 && !ch_ready[c]) ch_ready_all[c] = 0;
+        if (ch_ready[c]) begin
+          last_activity = cyc;
+          channel_beat(c);
+        end
+        ch_stalled[c] = !ch_ready[c];
+        ch_held_data[c] = ch_data[c];
+        ch_held_last[c] = ch_last[c];
+        ch_held_crc[c] = ch_crc[c];
+        ch_held_ident[c] = identity(c);
+      end else begin
+        if (ch_active[c]) begin
+          fail($sformatf("ch%0d valid low inside a plane-page at beat %0d", c, ch_beat[c]));
+          ch_active[c] = 0;
+        end
+        ch_stalled[c] = 0;
+      end
+    end
+
+    // Status
+    if (check_enable && !in_reset_window) begin
+      if (st_stalled) begin
+        if (st_valid !== 1'b1) fail("st_valid fell before its word was taken");
+        else if (st_data !== st_held) fail("st_data changed while not taken");
+      end
+      if (st_valid === 1'b1) begin
+        if ($isunknown(st_data)) fail("unknown st_data while valid");
+        if (st_ready) begin
+          last_activity = cyc;
+          status_accept(st_data);
+        end else begin
+          st_blocked_cycle = cyc;
+        end
+        st_stalled = !st_ready;
+        st_held = st_data;
+      end else begin
+        st_stalled = 0;
+      end
+    end else begin
+      st_stalled = 0;
+    end
+
+    if (cyc > CYCLE_LIMIT && !finished) begin
+      $display("BENCH FAIL watchdog: cycle limit %0d reached", CYCLE_LIMIT);
+      $finish;
+    end
+    if (check_enable && cyc - last_activity > STALL_LIMIT && !finished) begin
+      $display("BENCH FAIL watchdog: no transfer on any port for %0d cycles", STALL_LIMIT);
+      report_pending();
+      $finish;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Stream drivers
+  //
+  // Every driver task starts and ends on a falling edge of clk. A beat is
+  // presented there and taken at a rising edge that the monitor counts.
+
+  bit stream_abort [2];
+  int sync_wanted [2];
+  int sync_go;
+  int sync_last_count [2];
+
+  always @(posedge clk) begin
+    if (sync_wanted[0] != 0 && sync_wanted[0] == sync_wanted[1]) sync_go <= sync_wanted[0];
+  end
+
+  task automatic sync_point(input int s, input int id);
+    sync_wanted[s] = id;
+    do @(negedge clk); while (sync_go != id);
+    sync_wanted[s] = 0;
+  endtask
+
+  // The same, but a stream goes on alone after `limit` cycles. A lookup may
+  // hold the other stream while this one's plane-page of the die is in flight.
+  task automatic sync_point_limited(input int s, input int id, input int limit);
+    int start;
+    start = cyc;
+    sync_wanted[s] = id;
+    do @(negedge clk); while (sync_go != id && cyc < start + limit);
+    sync_wanted[s] = 0;
+  endtask
+
+  task automatic put_beat(input int s, input logic [127:0] data, input logic last, input int gap);
+    int count_before;
+    while (gap > 0 && rand_range(rng_stream[s], 100) < gap) @(negedge clk);
+    in_valid[s] = 1'b1;
+    in_data[s] = data;
+    in_last[s] = last;
+    count_before = accept_count[s];
+    do @(negedge clk); while (accept_count[s] == count_before && !stream_abort[s]);
+    in_valid[s] = 1'b0;
+  endtask
+
+  task automatic send_page(input int s, input logic [127:0] first, input logic [127:0] control,
+                           input bit header_taken);
+    int sectors;
+    int error;
+    int error_sector;
+    int error_beat;
+    int value;
+    int variant;
+    int gap;
+    int record;
+    int flags;
+    logic [31:0] tag;
+    logic [127:0] header;
+    logic [127:0] sent;
+    logic [127:0] data;
+    logic [31:0] crc;
+    bit cut;
+    sectors = int'(control[119:112]);
+    error = int'(control[111:104]);
+    error_sector = int'(control[103:96]);
+    error_beat = int'(control[95:80]);
+    value = int'(control[79:72]);
+    variant = int'(control[71:64]);
+    gap = int'(control[63:56]);
+    record = int'(control[55:40]);
+    flags = int'(control[39:32]);
+    tag = first[95:64];
+    rec_stream_of[record] = s;
+    for (int sector = 0; sector < sectors; sector++) begin
+      header = first;
+      header[10:9] = 2'(sector);
+      if (error == ERR_SECTOR_NUMBER && sector == error_sector) header[10:9] = 2'(value);
+      crc = crc_update128(32'hFFFFFFFF, header);
+      sent = header;
+      if (error == ERR_HEADER_BIT && sector == error_sector) sent[error_beat] = ~sent[error_beat];
+      if (!(header_taken && sector == 0)) put_beat(s, sent, 1'b0, gap);
+      if (stream_abort[s]) return;
+      if (sector == 0) rec_first[record] = accept_cycle[s];
+      cut = 0;
+      for (int beat = 0; beat < 256; beat++) begin
+        data = data_beat(tag, sector, beat, variant);
+        crc = crc_update128(crc, data);
+        sent = data;
+        if (error == ERR_DATA_BIT && sector == error_sector && beat == error_beat)
+          sent[value] = ~sent[value];
+        if (error == ERR_EARLY_LAST && sector == error_sector && beat == error_beat) begin
+          put_beat(s, sent, 1'b1, gap);
+          cut = 1;
+          break;
+        end
+        put_beat(s, sent, 1'b0, gap);
+        if (stream_abort[s]) return;
+      end
+      if (stream_abort[s]) return;
+      if (cut) continue;
+      if (error == ERR_TRAILER_CRC && sector == error_sector) crc = ~crc;
+      if (sector == sectors - 1 && (flags & FLAG_SYNC_LAST) != 0) begin
+        sync_last_count[s]++;
+        sync_point_limited(s, 1000000 + sync_last_count[s], 3000);
+        put_beat(s, {~data[127:32], crc}, 1'b1, 0);
+      end else begin
+        put_beat(s, {~data[127:32], crc}, 1'b1, gap);
+      end
+      if (stream_abort[s]) return;
+    end
+    rec_last[record] = accept_cycle[s];
+    rec_done[record] = 1;
+    final_beats[s].push_back(accept_cycle[s]);
+    if (final_beats[s].size() > 8) void'(final_beats[s].pop_front());
+    if ((flags & FLAG_TAKEN_AFTER_MARK) != 0
+        && (marks[control[31:0]] < 0 || rec_last[record] <= marks[control[31:0]]))
+      fail($sformatf("stream %0d: plane-page %h taken before mark %0d", s, first, control[31:0]));
+    if (trace)
+      $display("TRACE %0d stream %0d record %0d plane-page %h from %0d", cyc, s, record, first,
+               rec_first[record]);
+  endtask
+
+  task automatic send_config(input int s, input logic [127:0] header, input bit bad_crc,
+                             input int gap, input int record);
+    logic [31:0] crc;
+    crc = crc_update128(32'hFFFFFFFF, header);
+    if (bad_crc) crc[5] = ~crc[5];
+    rec_stream_of[record] = s;
+    put_beat(s, header, 1'b0, gap);
+    if (stream_abort[s]) return;
+    rec_first[record] = accept_cycle[s];
+    put_beat(s, {96'h0, crc}, 1'b1, gap);
+    if (stream_abort[s]) return;
+    rec_last[record] = accept_cycle[s];
+    rec_done[record] = 1;
+    final_beats[s].push_back(accept_cycle[s]);
+    if (final_beats[s].size() > 8) void'(final_beats[s].pop_front());
+  endtask
+
+  task automatic send_raw(input int s, input logic [127:0] first, input int beats,
+                          input int record);
+    logic [31:0] crc;
+    logic [127:0] data;
+    rec_stream_of[record] = s;
+    crc = crc_update128(32'hFFFFFFFF, first);
+    put_beat(s, first, 1'b0, 0);
+    rec_first[record] = accept_cycle[s];
+    data = first;
+    for (int beat = 0; beat < beats - 2; beat++) begin
+      data = data_beat(first[95:64], 0, beat, VARIANT_NORMAL);
+      crc = crc_update128(crc, data);
+      put_beat(s, data, 1'b0, 0);
+    end
+    put_beat(s, {~data[127:32], crc}, 1'b1, 0);
+    rec_last[record] = accept_cycle[s];
+    rec_done[record] = 1;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Expectations from the testbench's own traffic
+
+  function automatic bit pending_due();
+    for (int d = 0; d < 16; d++) begin
+      for (int i = 0; i < exp_pages[d].size(); i++)
+        if (exp_pages[d][i].record <= 0 || rec_done[exp_pages[d][i].record]) return 1;
+      for (int i = 0; i < exp_completions[d].size(); i++)
+        if (exp_completions[d][i].record <= 0 || rec_done[exp_completions[d][i].record]) return 1;
+    end
+    for (int s = 0; s < 2; s++)
+      for (int i = 0; i < exp_reports[s].size(); i++)
+        if (exp_reports[s][i].record <= 0 || rec_done[exp_reports[s][i].record]) return 1;
+    for (int c = 0; c < 4; c++)
+      if (ch_active[c]) return 1;
+    return 0;
+  endfunction
+
+  function automatic int pending_count();
+    int n;
+    n = exp_reports[0].size() + exp_reports[1].size();
+    for (int d = 0; d < 16; d++) n += exp_pages[d].size() + exp_completions[d].size();
+    return n;
+  endfunction
+
+  task automatic report_pending();
+    for (int s = 0; s < 2; s++)
+      $display("  stream %0d: %0d beats taken, last at cycle %0d, valid %b ready %b", s,
+               accept_count[s], accept_cycle[s], in_valid[s], in_ready[s]);
+    $display("  st_valid %b st_ready %b ch_valid %b ch_ready %b", st_valid, st_ready, ch_valid,
+             ch_ready);
+    for (int d = 0; d < 16; d++) begin
+      for (int i = 0; i < exp_pages[d].size(); i++)
+        $display("  pending plane-page die %0d plane %0d page %0d wl %h record %0d (first beat %0d, done %0d)",
+                 d, exp_pages[d][i].plane, exp_pages[d][i].page, exp_pages[d][i].wl,
+                 exp_pages[d][i].record, rec_first[exp_pages[d][i].record],
+                 rec_done[exp_pages[d][i].record]);
+      for (int i = 0; i < exp_completions[d].size(); i++)
+        $display("  pending completion %h", exp_completions[d][i].word);
+    end
+    for (int s = 0; s < 2; s++)
+      for (int i = 0; i < exp_reports[s].size(); i++)
+        $display("  pending report from stream %0d: %h", s, exp_reports[s][i].word);
+  endtask
+
+  task automatic wait_idle(input int extra);
+    while (pending_due()) @(negedge clk);
+    repeat (extra) @(negedge clk);
+  endtask
+
+  task automatic expect_page(input int die, input int plane, input int page, input int mode,
+                             input int wl, input logic [31:0] tag, input int sectors,
+                             input int variant, input int record, input int index,
+                             input int units);
+    page_t p;
+    p.channel = die / 4;
+    p.die = die;
+    p.plane = plane;
+    p.page = page;
+    p.mode = mode;
+    p.sectors = sectors;
+    p.wl = wl;
+    p.tag = tag;
+    p.crc = page_crc(tag, sectors, variant);
+    p.record = record;
+    p.index = index;
+    p.units = units;
+    p.variant = variant;
+    p.after_mark = 0;
+    p.before_mark = 0;
+    p.unit = -1;
+    exp_pages[die].push_back(p);
+  endtask
+
+  task automatic expect_report(input int source, input logic [63:0] word, input logic [63:0] mask,
+                               input int record, input int alternate);
+    report_t r;
+    r.word = word;
+    r.mask = mask;
+    r.record = record;
+    r.alternate_code = alternate;
+    if (source == 2) exp_completions[int'(word[58:55])].push_back(r);
+    else exp_reports[source].push_back(r);
+  endtask
+
+  function automatic logic [31:0] bench_tag(input int record, input int s);
+    return 32'hB0000000 | 32'(record << 4) | 32'(s);
+  endfunction
+
+  // A plane-page from the testbench under a record chosen beforehand, with an
+  // optional error from the case file's list
+  task automatic bench_page_as(input int s, input int die, input int plane, input int page,
+                               input int mode, input int wl, input int sectors, input int index,
+                               input int units, input bit expected, input int gap,
+                               input int record, input int error, input int error_sector);
+    logic [127:0] control;
+    logic [31:0] tag;
+    tag = bench_tag(record, s);
+    if (expected) expect_page(die, plane, page, mode, wl, tag, sectors, VARIANT_NORMAL, record,
+                              index, units);
+    control = '0;
+    control[119:112] = 8'(sectors);
+    control[111:104] = 8'(error);
+    control[103:96] = 8'(error_sector);
+    control[63:56] = 8'(gap);
+    control[55:40] = 16'(record);
+    send_page(s, sector_header(die, plane, page, mode, wl, tag, 0), control, 0);
+  endtask
+
+  task automatic bench_page(input int s, input int die, input int plane, input int page,
+                            input int mode, input int wl, input int sectors, input int index,
+                            input int units, input bit expected, input int gap,
+                            output int record);
+    record = new_record();
+    bench_page_as(s, die, plane, page, mode, wl, sectors, index, units, expected, gap, record,
+                  ERR_NONE, 0);
+  endtask
+
+  task automatic expect_completion(input int owner, input int die, input int mode, input int wl,
+                                   input logic [31:0] tag);
+    expect_report(2, status_word(ST_UNIT_COMPLETE, owner, die, 0, 0, mode, 0, wl, tag), '1, 0, 0);
+  endtask
+
+  task automatic expect_refusal(input int s, input int code, input int die, input int plane,
+                                input int page, input int mode, input int wl, input int sector,
+                                input int record);
+    expect_report(s, status_word(code, s, die, plane, page, mode, sector, wl, 0), '1, record, 0);
+  endtask
+
+  task automatic bench_config(input int die_map, input int page_kb, input int planes,
+                              input int answer);
+    int record;
+    logic [127:0] header;
+    record = new_record();
+    header = config_header(die_map, page_kb, planes);
+    expect_report(0, status_word(answer, 0, 0, 0, 0, 0, 0, 0, header[31:0]), '1, record, 0);
+    send_config(0, header, 0, 0, record);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Case files
+
+  logic [127:0] case_words [FILE_WORDS];
+
+  task automatic run_program(input int s, input int base, input int count);
+    logic [127:0] first;
+    logic [127:0] control;
+    int op;
+    int argument;
+    int channel;
+    for (int i = 0; i < count; i++) begin
+      first = case_words[base + 2 * i];
+      control = case_words[base + 2 * i + 1];
+      op = int'(control[127:120]);
+      argument = int'(control[31:0]);
+      case (op)
+        OP_PAGE: send_page(s, first, control, 0);
+        OP_CONFIG: send_config(s, first, control[111:104] != 0, int'(control[63:56]),
+                               int'(control[55:40]));
+        OP_RAW: send_raw(s, first, argument, int'(control[55:40]));
+        OP_DELAY: repeat (argument) @(negedge clk);
+        OP_SYNC: sync_point(s, argument);
+        OP_WAIT_IDLE: wait_idle(argument);
+        OP_STATUS_READY: begin
+          if ((argument >> 8) == 0) begin
+            st_ready_mode = (argument & 1) != 0 ? READY_HIGH : READY_LOW;
+          end else begin
+            fork
+              automatic int delay = argument >> 8;
+              automatic int level = (argument & 1) != 0 ? READY_HIGH : READY_LOW;
+              begin
+                repeat (delay) @(negedge clk);
+                st_ready_mode = level;
+              end
+            join_none
+          end
+        end
+        OP_CHANNEL_READY: begin
+          channel = argument >> 24;
+          ch_ready_mode[channel] = (argument >> 16) & 255;
+          ch_ready_percent[channel] = argument & 'hFFFF;
+        end
+        OP_WAIT_START: begin
+          while (!(rec_first[int'(control[55:40])] > 0)) @(negedge clk);
+          while (cyc < rec_first[int'(control[55:40])] + argument) @(negedge clk);
+        end
+        OP_MARK: marks[argument] = cyc;
+        OP_END: break;
+        default: fail($sformatf("case file: unknown operation %0d", op));
+      endcase
+    end
+  endtask
+
+  task automatic run_case(input string name);
+    string path;
+    int host_count;
+    int readback_count;
+    int expect_count;
+    int base;
+    logic [127:0] first;
+    logic [127:0] second;
+    path = {"tests/cases/", name, ".hex"};
+    for (int i = 0; i < FILE_WORDS; i++) case_words[i] = '0;
+    $readmemh(path, case_words);
+    if (case_words[0][127:96] != 32'h50414731) begin
+      fail($sformatf("case file %s missing or not a case file", path));
+      return;
+    end
+    host_count = int'(case_words[0][95:64]);
+    readback_count = int'(case_words[0][63:32]);
+    expect_count = int'(case_words[0][31:0]);
+    base = 2 + 2 * (host_count + readback_count);
+    for (int i = 0; i < expect_count; i++) begin
+      first = case_words[base + 2 * i];
+      second = case_words[base + 2 * i + 1];
+      if (first[127:120] == 8'(EXP_PAGE)) begin
+        page_t p;
+        p.channel = int'(first[119:112]);
+        p.die = int'(first[111:108]);
+        p.plane = int'(first[107:106]);
+        p.page = int'(first[105:104]);
+        p.mode = int'(first[103]);
+        p.sectors = int'(first[102:96]);
+        p.wl = int'(first[95:80]);
+        p.tag = first[79:48];
+        p.crc = first[47:16];
+        p.record = int'(first[15:0]);
+        p.index = int'(second[7:0]);
+        p.units = int'(second[15:8]);
+        p.variant = int'(second[23:16]);
+        p.after_mark = int'(second[31:24]);
+        p.before_mark = int'(second[39:32]);
+        p.unit = int'(second[47:40]) - 1;
+        exp_pages[p.die].push_back(p);
+      end else begin
+        expect_report(int'(first[119:112]), first[63:0], second[63:0], int'(second[79:64]), 0);
+      end
+    end
+    if (next_record < 4096) next_record = 4096;
+    fork
+      run_program(0, 2, host_count);
+      run_program(1, 2 + 2 * host_count, readback_count);
+    join
+    wait_idle(16);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Resets
+
+  task automatic core_reset(input int cycles);
+    @(negedge clk);
+    #(rand_range(rng_test, 300) * 1ps);
+    rst_n = 1'b0;
+    repeat (cycles) @(negedge clk);
+    #(rand_range(rng_test, 300) * 1ps);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic test_reset(input int cycles);
+    @(negedge tck);
+    trst_n = 1'b0;
+    repeat (cycles) @(negedge tck);
+    trst_n = 1'b1;
+  endtask
+
+  task automatic wait_core_out_of_reset();
+    while (reset_rise_edge < 0 || cyc < reset_rise_edge + 2) @(negedge clk);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // TAP test data register
+
+  int tap_update_cycle;
+
+  task automatic tap_scan(input logic [63:0] shift_in, input bit do_update,
+                          output logic [63:0] shift_out);
+    @(negedge tck);
+    tap_sel = 1'b1;
+    tap_capture_dr = 1'b1;
+    @(negedge tck);
+    tap_capture_dr = 1'b0;
+    tap_shift_dr = 1'b1;
+    tap_tdi = shift_in[0];
+    for (int i = 0; i < 64; i++) begin
+      @(posedge tck);
+      shift_out[i] = tap_tdo;
+      if (check_enable && $isunknown(tap_tdo)) fail("tap_tdo unknown in Shift-DR");
+      @(negedge tck);
+      if (i < 63) tap_tdi = shift_in[i + 1];
+      else tap_shift_dr = 1'b0;
+    end
+    @(negedge tck);
+    if (do_update) tap_update_dr = 1'b1;
+    @(posedge tck);
+    if (do_update) tap_update_cycle = cyc;
+    @(negedge tck);
+    tap_update_dr = 1'b0;
+    tap_sel = 1'b0;
+    last_activity = cyc;
+  endtask
+
+  // Capture, then 128 shifts: the second 64 bits at tap_tdo are the first 64
+  // entered at tap_tdi, and the register ends holding zeros
+  task automatic tap_scan_through(input logic [63:0] pattern);
+    logic [63:0] seen;
+    @(negedge tck);
+    tap_sel = 1'b1;
+    tap_capture_dr = 1'b1;
+    @(negedge tck);
+    tap_capture_dr = 1'b0;
+    tap_shift_dr = 1'b1;
+    for (int i = 0; i < 128; i++) begin
+      tap_tdi = i < 64 ? pattern[i] : 1'b0;
+      @(posedge tck);
+      if (i >= 64) seen[i - 64] = tap_tdo;
+      @(negedge tck);
+    end
+    tap_shift_dr = 1'b0;
+    @(negedge tck);
+    tap_update_dr = 1'b1;
+    @(negedge tck);
+    tap_update_dr = 1'b0;
+    tap_sel = 1'b0;
+    last_activity = cyc;
+    if (seen !== pattern)
+      fail($sformatf("test register shifted %h through to tap_tdo as %h", pattern, seen));
+  endtask
+
+  function automatic logic [63:0] bist_control(input logic [25:0] mask);
+    return {37'b0, mask, 1'b1};
+  endfunction
+
+  task automatic bist_start(input logic [25:0] mask);
+    logic [63:0] result;
+    tap_scan(bist_control(mask), 1, result);
+  endtask
+
+  task automatic bist_poll(output logic [63:0] result);
+    tap_scan(64'h0, 1, result);
+    if (result[63:44] != 0) fail($sformatf("BIST result bits [63:44] not zero: %h", result));
+  endtask
+
+  task automatic bist_wait_done(input int max_polls, output logic [63:0] result);
+    for (int i = 0; i < max_polls; i++) begin
+      bist_poll(result);
+      if (result[0] && !result[3]) return;
+    end
+    fail($sformatf("BIST not done after %0d polls: %h", max_polls, result));
+  endtask
+
+  task automatic bist_check_pass(input logic [63:0] result, input string what);
+    if (result[4:0] !== 5'b00001 || result[30:5] !== 26'b0)
+      fail($sformatf("%s: result %h, expected done without fail, refused or aborted", what,
+                     result));
+    if (hw_ready !== 1'b1 || rb_ready !== 1'b1)
+      fail($sformatf("%s: streams not ready after the run", what));
+  endtask
+
+  // Readies and channel valids low while the run must still be going
+  task automatic bist_window(input int min_cycles);
+    int start;
+    start = tap_update_cycle;
+    while (cyc < start + 12) @(negedge clk);
+    bist_owns_banks = 1;
+    while (cyc < start + min_cycles - 40) @(negedge clk);
+    bist_owns_banks = 0;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Figures
+
+  task automatic print_figures();
+    if (drain_count > 0) $display("FIGURE page_drain_cycles %0d", drain_max);
+    if (latency_count > 0) $display("FIGURE first_beat_latency_cycles %0d", latency_max);
+  endtask
+
+  // Busy share of each channel between its first and last beat
+  task automatic print_utilization(input real minimum);
+    for (int c = 0; c < 4; c++) begin
+      if (ch_beats[c] > 0) begin
+        real busy;
+        busy = 100.0 * ch_beats[c] / (ch_last_ever[c] - ch_first_ever[c] + 1);
+        $display("FIGURE ch%0d_utilization_pct %0.1f", c, busy);
+        if (busy < minimum)
+          fail($sformatf("ch%0d busy %0.1f%% of the time, below %0.1f%%", c, busy, minimum));
+      end
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Directed tests
+
+
+  // Power virus: case file traffic, then the window of 20,000 saturated cycles
+  int offered_cycles [2];
+  int window_start;
+
+  always @(posedge clk)
+    if (window_start > 0 && cyc >= window_start && cyc < window_start + 20000)
+      for (int s = 0; s < 2; s++) if (in_valid[s]) offered_cycles[s]++;
+
+  task automatic test_virus();
+    int start;
+    window_start = -1;
+    offered_cycles[0] = 0;
+    offered_cycles[1] = 0;
+    fork
+      run_case("virus");
+      begin
+        while (first_channel_beat < 0) @(negedge clk);
+        window_start = first_channel_beat;
+      end
+    join
+    start = first_channel_beat;
+    for (int s = 0; s < 2; s++)
+      if (offered_cycles[s] < 19900)
+        fail($sformatf("stream %0d offered beats in only %0d of the 20,000 window cycles", s,
+                       offered_cycles[s]));
+    $display("FIGURE virus_start_ns %0.1f", start * period_ns);
+    $display("FIGURE virus_end_ns %0.1f", (start + 20000) * period_ns);
+    print_utilization(95.0);
+  endtask
+
+  // A plane-page whose header is offered in the cycle rst_n falls and held
+  // until the block takes it after reset. A beat taken before the reset
+  // window is lost with the block's state, so the same header is offered again.
+  task automatic offer_through_reset(input int s, input logic [127:0] header);
+    int count_before;
+    int fall;
+    fall = reset_fall_edge;
+    in_valid[s] = 1'b1;
+    in_data[s] = header;
+    in_last[s] = 1'b0;
+    forever begin
+      count_before = accept_count[s];
+      do @(negedge clk); while (accept_count[s] == count_before);
+      if (reset_fall_edge != fall && reset_rise_edge >= 0 && accept_cycle[s] > reset_rise_edge + 1)
+        break;
+    end
+    in_valid[s] = 1'b0;
+    if (accept_cycle[s] != reset_rise_edge + 2)
+      fail($sformatf("stream %0d: header offered through reset taken at cycle %0d, release edge %0d",
+                     s, accept_cycle[s], reset_rise_edge));
+  endtask
+
+  bit driver_busy [2];
+
+  task automatic abort_streams();
+    stream_abort[0] = 1;
+    stream_abort[1] = 1;
+    while (driver_busy[0] || driver_busy[1]) @(negedge clk);
+    stream_abort[0] = 0;
+    stream_abort[1] = 0;
+  endtask
+
+  // SLC units of `units` plane-pages on consecutive word lines; only the
+  // first `pages` plane-pages of each are sent, so a short unit stays open
+  task automatic traffic(input int s, input int die, input int count, input int sectors,
+                         input int pages, input int units, input int wl);
+    int record;
+    int first;
+    driver_busy[s] = 1;
+    for (int i = 0; i < count && !stream_abort[s]; i++) begin
+      for (int plane = 0; plane < pages && !stream_abort[s]; plane++) begin
+        bench_page(s, die, plane, 0, 0, wl + i, sectors, plane, units, 1, 3, record);
+        if (plane == 0) first = record;
+      end
+      if (pages == units && !stream_abort[s])
+        expect_report(2, status_word(ST_UNIT_COMPLETE, s, die, 0, 0, 0, 0, wl + i,
+                                     32'hB0000000 | 32'(first << 4) | 32'(s)), '1, record, 0);
+    end
+    driver_busy[s] = 0;
+  endtask
+
+  // The host offers a configuration packet through a core reset; it is taken
+  // in the first cycle after release and applied.
+  task automatic reset_with_config(input int cycles, input int page_kb, input int planes);
+    logic [127:0] header;
+    int record;
+    header = config_header('hFFFF, page_kb, planes);
+    record = new_record();
+    @(negedge clk);
+    fork
+      core_reset(cycles);
+      offer_through_reset(0, header);
+    join
+    rec_stream_of[record] = 0;
+    expect_report(0, status_word(ST_CONFIG_APPLIED, 0, 0, 0, 0, 0, 0, 0, header[31:0]), '1,
+                  record, 0);
+    put_beat(0, {96'h0, crc_update128(32'hFFFFFFFF, header)}, 1'b1, 0);
+    rec_last[record] = accept_cycle[0];
+    rec_done[record] = 1;
+  endtask
+
+  // Configuration packets against a read-back header in the surrounding cycles
+  task automatic test_config_race();
+    logic [127:0] header;
+    logic [127:0] control;
+    int config_record;
+    int page_record;
+    int second_record;
+    int code;
+    int t_config;
+    int t_header;
+    logic [31:0] tag;
+    bench_config('hFFFF, 4, 2, ST_CONFIG_APPLIED);
+    wait_idle(8);
+    for (int k = -4; k <= 6; k++) begin
+      header = config_header('hFFFF, 4, 2);
+      config_record = new_record();
+      page_record = new_record();
+      tag = 32'hC0000000 | 32'(page_record);
+      expect_report(0, status_word(ST_CONFIG_APPLIED, 0, 0, 0, 0, 0, 0, 0, header[31:0]), '1,
+                    config_record, ST_CONFIG_BUSY);
+      expect_page(5, 0, 0, 0, 'h0700 + k + 8, tag, 1, VARIANT_NORMAL, page_record, 0, 2);
+      control = '0;
+      control[119:112] = 8'd1;
+      control[55:40] = 16'(page_record);
+      @(negedge clk);
+      fork
+        begin
+          if (k < -1) repeat (-(k + 1)) @(negedge clk);
+          send_config(0, header, 0, 0, config_record);
+        end
+        begin
+          if (k > -1) repeat (k + 1) @(negedge clk);
+          send_page(1, sector_header(5, 0, 0, 0, 'h0700 + k + 8, tag, 0), control, 0);
+        end
+      join
+      while (rec_report_cycle[config_record] < 0) @(negedge clk);
+      code = int'(rec_report[config_record][63:60]);
+      t_config = rec_last[config_record];
+      t_header = rec_first[page_record];
+      $display("pag_tb: configuration %0d cycles from the read-back header: code %0d",
+               t_config - t_header, code);
+      if (t_header > t_config && code != ST_CONFIG_APPLIED)
+        fail($sformatf("header %0d cycles after the configuration's last beat, answer %0d",
+                       t_header - t_config, code));
+      if (t_header <= t_config - 4 && code != ST_CONFIG_BUSY)
+        fail($sformatf("header %0d cycles before the configuration's last beat, answer %0d",
+                       t_config - t_header, code));
+      if (code == ST_CONFIG_APPLIED && rec_report_cycle[config_record] >= rec_last[page_record])
+        fail("configuration applied while a plane-page of a new unit was in flight");
+      if (code == ST_CONFIG_BUSY && rec_report_cycle[config_record] <= rec_last[page_record])
+        fail("configuration answered busy before the unit was opened");
+
+      // Close the unit
+      expect_report(2, status_word(ST_UNIT_COMPLETE, 1, 5, 0, 0, 0, 0, 'h0700 + k + 8, tag),
+                    '1, 0, 0);
+      bench_page(1, 5, 1, 0, 0, 'h0700 + k + 8, 1, 1, 2, 1, 0, second_record);
+      wait_idle(8);
+    end
+  endtask
+
+  task automatic test_resets();
+    int record;
+    logic [127:0] control;
+    logic [63:0] result;
+
+    // rst_n alone at its minimum length in mid-traffic, with a header offered
+    // on both streams in the cycle it falls and taken after release
+    bench_config('hFFFF, 8, 2, ST_CONFIG_APPLIED);
+    wait_idle(4);
+    fork
+      traffic(0, 0, 3, 2, 2, 2, 'h0800);
+      traffic(1, 4, 3, 2, 2, 2, 'h0810);
+    join_none
+    repeat (2500) @(negedge clk);
+    abort_streams();
+    begin
+      logic [127:0] host_header;
+      logic [127:0] readback_header;
+      int host_record;
+      int readback_record;
+      host_record = new_record();
+      readback_record = new_record();
+      host_header = sector_header(2, 0, 0, 0, 'h0820, 32'hA1000000 | 32'(host_record), 0);
+      readback_header = sector_header(6, 0, 0, 1, 'h0821, 32'hA1000000 | 32'(readback_record), 0);
+      @(negedge clk);
+      fork
+        core_reset(8);
+        offer_through_reset(0, host_header);
+        offer_through_reset(1, readback_header);
+      join
+      // Reset restores 16 KB plane-pages and four planes
+      expect_page(2, 0, 0, 0, 'h0820, host_header[95:64], 4, VARIANT_NORMAL, host_record, 0, 4);
+      expect_page(6, 0, 0, 1, 'h0821, readback_header[95:64], 4, VARIANT_NORMAL,
+                  readback_record, 0, 12);
+      control = '0;
+      control[119:112] = 8'd4;
+      fork
+        begin
+          control[55:40] = 16'(host_record);
+          send_page(0, host_header, control, 1);
+        end
+        begin
+          logic [127:0] c2;
+          c2 = control;
+          c2[55:40] = 16'(readback_record);
+          send_page(1, readback_header, c2, 1);
+        end
+      join
+    end
+    wait_idle(8);
+
+    // trst_n alone in mid-traffic: the test register clears, traffic goes on.
+    // Units are open, so a start is refused first, which sets done.
+    bist_start(26'h3000000);
+    bist_wait_done(8, result);
+    if (result[4:0] !== 5'b00011)
+      fail($sformatf("start with units open: %h, expected done and refused", result));
+    fork
+      traffic(0, 3, 1, 4, 1, 4, 'h0830);
+      traffic(1, 7, 1, 4, 1, 4, 'h0840);
+      begin
+        repeat (400) @(negedge clk);
+        test_reset(4);
+        bist_poll(result);
+        if (result[4:0] !== 5'b0)
+          fail($sformatf("test register after trst_n alone: %h, expected cleared", result));
+      end
+    join
+    wait_idle(8);
+
+    // Both resets together at their minimum lengths in mid-traffic
+    bist_start(26'h3000000);
+    bist_wait_done(8, result);
+    if (result[4:0] !== 5'b00011)
+      fail($sformatf("start with units open: %h, expected done and refused", result));
+    fork
+      traffic(0, 8, 1, 4, 1, 4, 'h0850);
+      traffic(1, 12, 1, 4, 1, 4, 'h0860);
+    join_none
+    repeat (1500) @(negedge clk);
+    abort_streams();
+    fork
+      core_reset(8);
+      test_reset(4);
+    join
+    wait_core_out_of_reset();
+    repeat (20) @(negedge tck);
+    bist_poll(result);
+    if (result[4:0] !== 5'b0)
+      fail($sformatf("test register after both resets: %h, expected cleared", result));
+    bench_config('hFFFF, 4, 1, ST_CONFIG_APPLIED);
+    traffic(0, 9, 1, 1, 1, 1, 'h0870);
+    wait_idle(8);
+    bist_start(26'h3000000);
+    bist_wait_done(8, result);
+    bist_check_pass(result, "BIST after both resets");
+
+    // rst_n in each cycle of the start handshake: the core either sees the
+    // request edge and is cut, or leaves reset with the request high; both
+    // end as an aborted run
+    for (int k = 0; k < 8; k++) begin
+      wait_idle(8);
+      bist_start(26'h0000004);
+      while (cyc < tap_update_cycle + k) @(negedge clk);
+      reset_with_config(8, 4, 1);
+      repeat (10) @(negedge tck);
+      fork
+        begin
+          bist_poll(result);
+          if (result[4:0] !== 5'b00101)
+            fail($sformatf("rst_n %0d cycles after Update-DR: result %h, expected done and aborted",
+                           k, result));
+        end
+        traffic(0, 10, 1, 1, 1, 1, 'h0880 + k);
+      join
+    end
+
+    // trst_n in each tck cycle of the handshake: the run stops and the
+    // register clears
+    for (int k = 0; k < 4; k++) begin
+      wait_idle(8);
+      bist_start(26'h0000008);
+      repeat (k) @(negedge tck);
+      test_reset(4);
+      repeat (5) @(negedge tck);
+      @(negedge clk);
+      if (hw_ready !== 1'b1 || rb_ready !== 1'b1)
+        fail($sformatf("trst_n %0d tck cycles after Update-DR: streams not ready after the run stopped", k));
+      bist_poll(result);
+      if (result[4:0] !== 5'b0)
+        fail($sformatf("trst_n %0d tck cycles after Update-DR: result %h, expected cleared", k,
+                       result));
+      traffic(1, 11, 1, 1, 1, 1, 'h0890 + k);
+    end
+    wait_idle(8);
+    bist_start(26'h3000000);
+    bist_wait_done(8, result);
+    bist_check_pass(result, "BIST after the trst_n sweep");
+  endtask
+
+  task automatic test_bist();
+    logic [63:0] result;
+    int record;
+    int update;
+
+    bench_config('hFFFF, 4, 1, ST_CONFIG_APPLIED);
+    wait_idle(8);
+
+    // Full run. Polls and a second start during it change nothing, and a
+    // plane-page offered meanwhile is taken after the run.
+    bist_start(26'h3FFFFFF);
+    update = tap_update_cycle;
+    fork
+      bist_window(16000);
+      begin
+        while (cyc < update + 100) @(negedge clk);
+        traffic(0, 0, 1, 1, 1, 1, 'h0900);
+        if (rec_first[next_record] >= 0 && rec_first[next_record] < update + 15960)
+          fail($sformatf("plane-page taken %0d cycles into a BIST run", rec_first[next_record] - update));
+      end
+      begin
+        bist_poll(result);
+        if (result[0] !== 1'b0 || result[3] !== 1'b1)
+          fail($sformatf("poll during the run: %h, expected active and not done", result));
+        tap_scan(bist_control(26'h0000001), 1, result);
+        bist_poll(result);
+        if (result[0] !== 1'b0 || result[3] !== 1'b1)
+          fail($sformatf("poll during the run: %h, expected active and not done", result));
+        bist_wait_done(20, result);
+        bist_check_pass(result, "full BIST run");
+        if (cyc - update < 15000)
+          fail($sformatf("full BIST run done after %0d cycles", cyc - update));
+        tap_scan_through({fmix32(32'(seed)), fmix32(32'(seed + 1))});
+        bist_poll(result);
+        bist_check_pass(result, "poll after a finished run");
+      end
+    join
+    wait_idle(8);
+
+    // A start in mid-traffic is refused and the traffic is intact
+    fork
+      traffic(0, 1, 6, 1, 1, 1, 'h0910);
+      traffic(1, 5, 6, 1, 1, 1, 'h0920);
+      begin
+        repeat (200) @(negedge clk);
+        bist_start(26'h3FFFFFF);
+        bist_wait_done(8, result);
+        if (result[4:0] !== 5'b00011 || result[30:5] !== 26'b0)
+          fail($sformatf("start in mid-traffic: %h, expected done and refused", result));
+      end
+    join
+    wait_idle(8);
+
+    // A core reset during a run: aborted is reported, then a new run passes
+    bist_start(26'h0000002);
+    update = tap_update_cycle;
+    fork
+      bist_window(800);
+      begin
+        while (cyc < update + 800) @(negedge clk);
+        core_reset(8);
+      end
+    join
+    wait_core_out_of_reset();
+    repeat (10) @(negedge tck);
+    bist_poll(result);
+    if (result[4:0] !== 5'b00101)
+      fail($sformatf("core reset during a run: %h, expected done and aborted", result));
+    bench_config('hFFFF, 4, 1, ST_CONFIG_APPLIED);
+    wait_idle(8);
+    bist_start(26'h3000000);
+    fork
+      bist_window(1280);
+      bist_wait_done(8, result);
+    join
+    bist_check_pass(result, "run after a core reset");
+
+    // trst_n during a run: the run stops, readies return, a new run passes
+    bist_start(26'h0000004);
+    update = tap_update_cycle;
+    fork
+      bist_window(600);
+      begin
+        while (cyc < update + 600) @(negedge clk);
+        test_reset(4);
+      end
+    join
+    repeat (5) @(negedge tck);
+    @(negedge clk);
+    if (hw_ready !== 1'b1 || rb_ready !== 1'b1) fail("streams not ready after trst_n stopped a run");
+    bist_poll(result);
+    if (result[4:0] !== 5'b0) fail($sformatf("after trst_n during a run: %h, expected cleared", result));
+    traffic(1, 6, 2, 1, 1, 1, 'h0930);
+    wait_idle(8);
+    bist_start(26'h3000000);
+    bist_wait_done(8, result);
+    bist_check_pass(result, "run after trst_n");
+
+    // Both resets, then traffic and a run
+    fork
+      core_reset(8);
+      test_reset(4);
+    join
+    wait_core_out_of_reset();
+    bench_config('hFFFF, 4, 1, ST_CONFIG_APPLIED);
+    traffic(0, 2, 1, 1, 1, 1, 'h0940);
+    wait_idle(8);
+    bist_start(26'h0000100);
+    bist_wait_done(8, result);
+    bist_check_pass(result, "run after both resets");
+  endtask
+
+  // Cases from the protocol model's counterexamples
+  task automatic test_protocol();
+    int a [2];
+    int b [6];
+    int n_host;
+    int t_last;
+    int record;
+    int offsets [$];
+
+    bench_config('hFFFF, 4, 2, ST_CONFIG_APPLIED);
+    wait_idle(8);
+
+    // Die hand-over: the read-back stream starts the die's next unit k
+    // cycles after the host's last beat of the previous one. Eight SLC runs,
+    // then two with a TLC fold.
+    for (int n = 0; n < 10; n++) begin
+      int k;
+      int die;
+      int units;
+      int wl_a;
+      int wl_b;
+      k = n < 8 ? n + 1 : n - 7;
+      die = n < 8 ? (n % 4) * 4 + n / 4 : (n == 8 ? 2 : 6);
+      units = n < 8 ? 2 : 6;
+      wl_a = 'h010 + 2 * n;
+      wl_b = 'h011 + 2 * n;
+      a[0] = new_record();
+      a[1] = new_record();
+      for (int i = 0; i < units; i++) b[i] = new_record();
+      n_host = accept_count[0];
+      fork
+        begin
+          bench_page_as(0, die, 0, 0, 0, wl_a, 1, 0, 2, 1, 0, a[0], ERR_NONE, 0);
+          bench_page_as(0, die, 1, 0, 0, wl_a, 1, 1, 2, 1, 0, a[1], ERR_NONE, 0);
+          expect_completion(0, die, 0, wl_a, bench_tag(a[0], 0));
+        end
+        begin
+          while (accept_count[0] < n_host + 516) @(negedge clk);
+          t_last = accept_cycle[0];
+          while (cyc < t_last + k - 1) @(negedge clk);
+          for (int i = 0; i < units; i++)
+            bench_page_as(1, die, i % 2, i / 2, units == 6, wl_b, 1, i, units, 1, 0, b[i],
+                          ERR_NONE, 0);
+          expect_completion(1, die, units == 6, wl_b, bench_tag(b[0], 1));
+          if (rec_first[b[0]] != t_last + k)
+            fail($sformatf("hand-over: read-back header taken %0d cycles after the host's last beat, wanted %0d",
+                           rec_first[b[0]] - t_last, k));
+        end
+      join
+    end
+    wait_idle(8);
+
+    // Index past the unit: a third SLC plane-page for a unit waiting to drain
+    // has page type 1, a format error, from either stream
+    ch_ready_mode[0] = READY_LOW;
+    a[0] = new_record();
+    a[1] = new_record();
+    bench_page_as(0, 1, 0, 0, 0, 'h030, 1, 0, 2, 1, 0, a[0], ERR_NONE, 0);
+    bench_page_as(0, 1, 1, 0, 0, 'h030, 1, 1, 2, 1, 0, a[1], ERR_NONE, 0);
+    expect_completion(0, 1, 0, 'h030, bench_tag(a[0], 0));
+    for (int s = 0; s < 2; s++) begin
+      record = new_record();
+      expect_refusal(s, ST_FORMAT_ERROR, 1, 0, 1, 0, 'h030, 0, record);
+      bench_page_as(s, 1, 0, 1, 0, 'h030, 1, 2, 2, 0, 0, record, ERR_NONE, 0);
+      while (rec_report_cycle[record] < 0) @(negedge clk);
+    end
+    ch_ready_mode[0] = READY_HIGH;
+    wait_idle(8);
+    bench_config('hFFFF, 4, 2, ST_CONFIG_APPLIED);
+    wait_idle(8);
+
+    // Unit overtaken after a drop: the host's first plane-page fails its CRC,
+    // its second is refused, and the read-back stream's unit goes first
+    a[0] = new_record();
+    a[1] = new_record();
+    b[0] = new_record();
+    b[1] = new_record();
+    expect_refusal(0, ST_CRC_ERROR, 0, 0, 0, 0, 'h040, 0, a[0]);
+    expect_refusal(0, ST_ORDER_ERROR, 0, 1, 0, 0, 'h040, 0, a[1]);
+    n_host = accept_count[0];
+    fork
+      begin
+        bench_page_as(0, 0, 0, 0, 0, 'h040, 1, 0, 2, 0, 0, a[0], ERR_TRAILER_CRC, 0);
+        bench_page_as(0, 0, 1, 0, 0, 'h040, 1, 1, 2, 0, 0, a[1], ERR_NONE, 0);
+      end
+      begin
+        while (accept_count[0] < n_host + 516) @(negedge clk);
+        bench_page_as(1, 0, 0, 0, 0, 'h050, 1, 0, 2, 1, 0, b[0], ERR_NONE, 0);
+        bench_page_as(1, 0, 1, 0, 0, 'h050, 1, 1, 2, 1, 0, b[1], ERR_NONE, 0);
+        expect_completion(1, 0, 0, 'h050, bench_tag(b[0], 1));
+      end
+    join
+    wait_idle(8);
+    bench_page_as(0, 0, 0, 0, 0, 'h040, 1, 0, 2, 1, 0, a[0], ERR_NONE, 0);
+    bench_page_as(0, 0, 1, 0, 0, 'h040, 1, 1, 2, 1, 0, a[1], ERR_NONE, 0);
+    expect_completion(0, 0, 0, 'h040, bench_tag(a[0], 0));
+    wait_idle(8);
+
+    // Plane 0 then plane 1 at full rate, and a fold sent back to back
+    fork
+      begin
+        traffic(0, 1, 2, 1, 2, 2, 'h0A0);
+      end
+      begin
+        for (int i = 0; i < 6; i++) begin
+          b[i] = new_record();
+          bench_page_as(1, 5, i % 2, i / 2, 1, 'h0B0, 1, i, 6, 1, 0, b[i], ERR_NONE, 0);
+        end
+        expect_completion(1, 5, 1, 'h0B0, bench_tag(b[0], 1));
+      end
+    join
+    wait_idle(8);
+
+    // A fold's commit of index i beside the completion of index i - 1: the
+    // last beat of i - 1 is held at channel 2 and released a chosen number
+    // of cycles after the last intake beat of i
+    ch_ready_mode[2] = READY_HOLD_LAST;
+    ch_release[2] = 1 << 30;
+    for (int u = 0; u < 4; u++) begin
+      for (int i = 0; i < 6; i++) begin
+        b[i] = new_record();
+        if (i > 0) begin
+          while (!(ch_active[2] && ch_first_cycle[2] >= 0)) @(negedge clk);
+          while (cyc < ch_first_cycle[2] + 1023 - 262) @(negedge clk);
+        end
+        bench_page_as(1, 8, i % 2, i / 2, 1, 'h0C0 + u, 1, i, 6, 1, 0, b[i], ERR_NONE, 0);
+        if (i > 0) begin
+          int offset;
+          offset = (u + 2 * i) % 7 - 1;
+          ch_release[2] = rec_last[b[i]] + offset;
+          while (ch_active[2] && ch_beat[2] < 1023) @(negedge clk);
+          while (ch_active[2] && ch_page_now[2].index == i - 1) @(negedge clk);
+          offsets.push_back(ch_done_cycle[2] - rec_last[b[i]]);
+          ch_release[2] = 1 << 30;
+        end
+      end
+      expect_completion(1, 8, 1, 'h0C0 + u, bench_tag(b[0], 1));
+      while (!(ch_active[2] && ch_beat[2] >= 1023)) @(negedge clk);
+      ch_release[2] = cyc;
+      wait_idle(8);
+    end
+    ch_ready_mode[2] = READY_HIGH;
+    $write("pag_tb: fold drain ends against the next commit's last beat:");
+    foreach (offsets[i]) $write(" %0d", offsets[i]);
+    $write("\n");
+
+    // Both streams open one die in the same cycle: the host's unit goes in,
+    // the read-back plane-page is refused and later resent
+    a[0] = new_record();
+    a[1] = new_record();
+    b[0] = new_record();
+    b[1] = new_record();
+    expect_refusal(1, ST_ORDER_ERROR, 0, 0, 0, 0, 'h070, 0, b[0]);
+    @(negedge clk);
+    fork
+      begin
+        bench_page_as(0, 0, 0, 0, 0, 'h060, 1, 0, 2, 1, 0, a[0], ERR_NONE, 0);
+        bench_page_as(0, 0, 1, 0, 0, 'h060, 1, 1, 2, 1, 0, a[1], ERR_NONE, 0);
+        expect_completion(0, 0, 0, 'h060, bench_tag(a[0], 0));
+      end
+      bench_page_as(1, 0, 0, 0, 0, 'h070, 1, 0, 2, 0, 0, b[0], ERR_NONE, 0);
+    join
+    if (rec_first[a[0]] != rec_first[b[0]])
+      fail($sformatf("same-cycle headers taken at cycles %0d and %0d", rec_first[a[0]],
+                     rec_first[b[0]]));
+    wait_idle(8);
+    bench_page_as(1, 0, 0, 0, 0, 'h070, 1, 0, 2, 1, 0, b[0], ERR_NONE, 0);
+    bench_page_as(1, 0, 1, 0, 0, 'h070, 1, 1, 2, 1, 0, b[1], ERR_NONE, 0);
+    expect_completion(1, 0, 0, 'h070, bench_tag(b[0], 1));
+    wait_idle(8);
+  endtask
+
+  task automatic test_bist_fault();
+    int address;
+    int bit_index;
+    logic [63:0] result;
+    logic [25:0] mask;
+    logic [25:0] expected;
+    if (!$value$plusargs("ram_stuck_addr=%d", address)) address = -1;
+    if (!$value$plusargs("ram_stuck_bit=%d", bit_index)) bit_index = -1;
+    // Banks 5, 6, 13 and 22 and the low descriptor macro
+    mask = 26'h0;
+    mask[5] = 1'b1;
+    mask[6] = 1'b1;
+    mask[13] = 1'b1;
+    mask[22] = 1'b1;
+    mask[24] = 1'b1;
+    expected = mask;
+    expected[24] = 1'b0;
+    bist_start(mask);
+    bist_wait_done(30, result);
+    if (address < 0 || address > 255 || bit_index < 0 || bit_index > 127) begin
+      fail("bist_fault needs +ram_stuck_addr=0..255 and +ram_stuck_bit=0..127");
+    end else begin
+      if (result[4:0] !== 5'b10001)
+        fail($sformatf("stuck bit: result %h, expected done and fail", result));
+      if (result[30:5] !== expected)
+        fail($sformatf("stuck bit: failing macros %h, expected %h", result[30:5], expected));
+      if (int'(result[38:31]) != address)
+        fail($sformatf("stuck bit: first failing address %0d, expected %0d", result[38:31], address));
+      if (int'(result[43:39]) != 5)
+        fail($sformatf("stuck bit: first failing macro %0d, expected 5", result[43:39]));
+    end
+  endtask
+
+
+  // ---------------------------------------------------------------------------
+  // Main
+
+  initial begin
+    int t_start;
+    rst_n = 1'b0;
+    trst_n = 1'b0;
+    st_ready = 1'b1;
+    ch_ready = 4'hF;
+    tap_sel = 1'b0;
+    tap_capture_dr = 1'b0;
+    tap_shift_dr = 1'b0;
+    tap_update_dr = 1'b0;
+    tap_tdi = 1'b0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    for (int s = 0; s < 2; s++) begin
+      in_valid[s] = 1'b0;
+      in_last[s] = 1'b0;
+      in_data[s] = '0;
+      accept_count[s] = 0;
+      accept_cycle[s] = -1;
+      stream_abort[s] = 0;
+      sync_wanted[s] = 0;
+      sync_last_count[s] = 0;
+    end
+    sync_go = 0;
+    cyc = 0;
+    errors = 0;
+    last_activity = 0;
+    finished = 0;
+    next_record = 0;
+    reset_fall_edge = -1;
+    reset_rise_edge = -1;
+    rst_sampled = 1'b1;
+    reset_seen = 0;
+    in_reset_window = 0;
+    check_enable = 0;
+    bist_owns_banks = 0;
+    tap_update_cycle = -1;
+    drain_max = 0;
+    drain_count = 0;
+    latency_max = 0;
+    latency_count = 0;
+    first_channel_beat = -1;
+    pages_seen = 0;
+    reports_seen = 0;
+    straight_checks = 0;
+    allocation_checks = 0;
+    st_ready_mode = READY_HIGH;
+    st_ready_percent = 100;
+    st_stalled = 0;
+    st_blocked_cycle = -100000;
+    for (int c = 0; c < 4; c++) begin
+      ch_ready_mode[c] = READY_HIGH;
+      ch_ready_percent[c] = 100;
+      ch_release[c] = 0;
+      ch_active[c] = 0;
+      ch_stalled[c] = 0;
+      ch_done_cycle[c] = -1;
+      ch_ready_low_cycle[c] = -1;
+      ch_beats[c] = 0;
+      ch_first_ever[c] = -1;
+      ch_last_ever[c] = -1;
+    end
+    for (int i = 0; i < MAX_RECORDS; i++) begin
+      rec_first[i] = -1;
+      rec_last[i] = -1;
+      rec_done[i] = 0;
+      rec_report[i] = '0;
+      rec_report_cycle[i] = -1;
+      rec_stream_of[i] = 0;
+    end
+    for (int i = 0; i < 256; i++) marks[i] = -1;
+    flush_expectations();
+
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    trace = $test$plusargs("trace");
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.709;
+    rng_test = fmix32(32'(seed) ^ 32'h1234567);
+    for (int s = 0; s < 2; s++) rng_stream[s] = fmix32(32'(seed * 7 + s + 1));
+    for (int c = 0; c < 4; c++) rng_channel[c] = fmix32(32'(seed * 13 + c + 11));
+    rng_status = fmix32(32'(seed * 17 + 5));
+    scan_in = {16'd0, fmix32(32'(seed))};
+    clk_high_ps = int'(period_ns * 500.0);
+    clk_low_ps = int'(period_ns * 1000.0) - clk_high_ps;
+    tck_phase_ps = 1 + rand_range(rng_test, 19999);
+    $display("pag_tb: test %s seed %0d clk %0d ps tck phase %0d ps", test_name, seed,
+             clk_high_ps + clk_low_ps, tck_phase_ps);
+
+    // Both resets at power-up, tck running
+    repeat (6) @(negedge tck);
+    @(negedge clk);
+    #(rand_range(rng_test, 300) * 1ps);
+    rst_n = 1'b1;
+    @(negedge tck);
+    trst_n = 1'b1;
+    wait_core_out_of_reset();
+    repeat (4) @(negedge clk);
+    t_start = cyc;
+
+    case (test_name)
+      "workload": begin
+        run_case("workload");
+        print_figures();
+        print_utilization(98.0);
+        $display("FIGURE cycles %0d", cyc - t_start);
+      end
+      "virus": test_virus();
+      "errors": run_case("errors");
+      "sweep": run_case("sweep");
+      "protocol": test_protocol();
+      "config": begin
+        run_case("config");
+        test_config_race();
+      end
+      "backpressure": run_case("backpressure");
+      "resets": test_resets();
+      "bist": test_bist();
+      "bist_fault": test_bist_fault();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    wait_idle(32);
+    finished = 1;
+    if (test_name != "workload") print_figures();
+    if (pending_count() != 0) begin
+      fail($sformatf("%0d expected outputs never arrived", pending_count()));
+      report_pending();
+    end
+    if (!reset_seen) fail("reset never acted");
+    $display("pag_tb: %0d plane-pages and %0d status words checked, %0d unit allocations, %0d back-to-back starts",
+             pages_seen, reports_seen, allocation_checks, straight_checks);
+    $display("pag_tb: %0d cycles, %0d errors", cyc, errors);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d errors, first above", errors);
+    $finish;
+  end
+
+endmodule
