@@ -102,6 +102,7 @@ module intake #(
   reg         pin_header;
   reg         header_next;
   reg         ready;
+  reg         ready_out;
 
   // plane-page in progress
   reg [127:0] head;
@@ -117,8 +118,10 @@ module intake #(
   reg [1:0]   report_sector;
   reg         report_blank;
 
-  // a first header may start its plane-page
+  // A first header may start its plane-page. Its fields are captured on every cycle between
+  // plane-pages unless a report still needs them, which keeps the holds off the enables.
   wire begin_page = (state == IDLE) & pin_valid & ~cfg_hold & ~bist_on & ~report;
+  wire capture = (state == IDLE) & ~report;
 
   // first header fields
   wire [3:0]  head_kind = head[127:124];
@@ -134,7 +137,7 @@ module intake #(
   reg [1:0] last_sector;
 
   always @(posedge clk) begin
-    if (begin_page) begin
+    if (capture) begin
       push_channel <= 4'd1 << pin_data[3:2];
       case (cfg_size)
         2'd0: begin
@@ -173,7 +176,7 @@ module intake #(
   reg        last_index;
 
   always @(posedge clk) begin
-    if (begin_page) begin
+    if (capture) begin
       case (cfg_planes)
         2'd0: begin
           index <= {2'd0, pin_page};
@@ -230,6 +233,7 @@ module intake #(
       pin_valid <= 1'b0;
       header_next <= 1'b1;
       ready <= 1'b1;
+      ready_out <= 1'b1;
     end else begin
       if (accept) begin
         pin_valid <= 1'b1;
@@ -237,8 +241,10 @@ module intake #(
       end else if (pin_take) begin
         pin_valid <= 1'b0;
       end
-      // A header may have to wait, so ready drops for one cycle behind every header.
+      // A header may have to wait, so ready drops for one cycle behind every header. The port
+      // has its own copy of the flop, away from the pin register's enables.
       ready <= ~(accept & header_next) & ~(pin_valid & ~pin_take);
+      ready_out <= ~(accept & header_next) & ~(pin_valid & ~pin_take);
     end
   end
 
@@ -251,7 +257,7 @@ module intake #(
     end
     if (pin_take)
       crc <= crc_next;
-    if (begin_page)
+    if (capture)
       head <= pin_data;
   end
 
@@ -412,7 +418,7 @@ module intake #(
   end
 
   // stream ready follows the core reset and BIST
-  assign in_ready = ready & ~rst & ~bist_on;
+  assign in_ready = ready_out & ~rst & ~bist_on;
 
   // tracker key
   assign key_valid = ((state == CHECK) & lookup_go) | (state == COMMIT);
