@@ -40,6 +40,9 @@ module intake #(
   input  wire         res_alloc,
   input  wire [6:0]   res_entry,
   input  wire [1:0]   res_size,
+  // die held between a lookup and its commit
+  output wire         hold_valid,
+  output wire [3:0]   hold_die,
   // slots
   output wire         claim_valid,
   output wire [1:0]   claim_channel,
@@ -427,6 +430,11 @@ module intake #(
   assign key_wl = head_wl;
   assign key_mode = head_mode;
   assign key_index = index;
+
+  // Die hand-over. The flag covers the lookup itself, so that the other stream's lookup also
+  // waits while this one's result is still on its way.
+  assign hold_valid = (state == LOOKUP) | (state == CLAIM) | (state == FILL) | (state == COMMIT);
+  assign hold_die = head_die;
 
   // slot
   assign claim_valid = state == CLAIM;

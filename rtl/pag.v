@@ -137,6 +137,8 @@ module pag #(
   wire [1:0]   res_alloc;
   wire [13:0]  res_entry;
   wire [3:0]   res_size;
+  wire [1:0]   hold_valid;
+  wire [7:0]   hold_die;
   wire [1:0]   claim_valid;
   wire [3:0]   claim_channel;
   wire [1:0]   claim_grant;
@@ -198,6 +200,8 @@ module pag #(
     .res_alloc    (res_alloc[0]),
     .res_entry    (res_entry[6:0]),
     .res_size     (res_size[1:0]),
+    .hold_valid   (hold_valid[0]),
+    .hold_die     (hold_die[3:0]),
     .claim_valid  (claim_valid[0]),
     .claim_channel(claim_channel[1:0]),
     .claim_grant  (claim_grant[0]),
@@ -266,6 +270,8 @@ module pag #(
     .res_alloc    (res_alloc[1]),
     .res_entry    (res_entry[13:7]),
     .res_size     (res_size[3:2]),
+    .hold_valid   (hold_valid[1]),
+    .hold_die     (hold_die[7:4]),
     .claim_valid  (claim_valid[1]),
     .claim_channel(claim_channel[3:2]),
     .claim_grant  (claim_grant[1]),
@@ -328,6 +334,8 @@ module pag #(
     .res_alloc (res_alloc),
     .res_entry (res_entry),
     .res_size  (res_size),
+    .hold_valid(hold_valid),
+    .hold_die  (hold_die),
     .done_valid(done_valid),
     .done_die  (done_die),
     .done_entry(done_entry),

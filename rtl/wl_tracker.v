@@ -28,6 +28,9 @@ module wl_tracker #(
   output reg  [1:0]  res_alloc,
   output reg  [13:0] res_entry,
   output reg  [3:0]  res_size,
+  // die that each intake holds between a lookup and its commit
+  input  wire [1:0]  hold_valid,
+  input  wire [7:0]  hold_die,
   // port 2, drained plane-pages from the sequencer
   input  wire        done_valid,
   input  wire [3:0]  done_die,
@@ -187,6 +190,20 @@ module wl_tracker #(
       wire commit0 = kv[0] & kc[0];
       wire commit1 = kv[1] & kc[1];
 
+      // Die hand-over. A lookup waits while the other stream holds a plane-page of this die,
+      // and of two lookups in one cycle the read-back one waits. The compare is registered, so
+      // a lookup sees the other intake's flag of the cycle before. That still spans the other's
+      // lookup result and commit, because its flag runs from the search to the commit key.
+      reg [1:0] held;
+
+      always @(posedge clk) begin
+        held[0] <= hold_valid[0] & (hold_die[3:0] == g);
+        held[1] <= hold_valid[1] & (hold_die[7:4] == g);
+      end
+
+      wire stop0 = ~kc[0] & held[1];
+      wire stop1 = ~kc[1] & (held[0] | (kv[0] & ~kc[0]));
+
       // Two commits to one die in one cycle: the host's is applied and the read-back's fails.
       wire apply1_ok = commit1 & ~commit0;
       wire pass1_final = pass1 & ~(commit0 & commit1);
@@ -281,10 +298,10 @@ module wl_tracker #(
           r_valid <= kv;
           r_fin_valid <= dv;
         end
-        r_pass[0] <= kv[0] & pass0;
-        r_pass[1] <= kv[1] & pass1_final;
-        r_wait[0] <= kv[0] & ~kc[0] & wait0;
-        r_wait[1] <= kv[1] & ~kc[1] & wait1;
+        r_pass[0] <= kv[0] & pass0 & ~stop0;
+        r_pass[1] <= kv[1] & pass1_final & ~stop1;
+        r_wait[0] <= kv[0] & ~kc[0] & (wait0 | held[1]);
+        r_wait[1] <= kv[1] & ~kc[1] & (wait1 | stop1);
         r_alloc[0] <= alloc0;
         r_alloc[1] <= alloc1;
         r_entry[6:0] <= kv[0] ? BASE[6:0] + {4'd0, hit0 ? hit_slot0 : free_slot} : 7'd0;
