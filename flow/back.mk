@@ -1,0 +1,192 @@
+# Layout back end: clock tree, routing, ECO, finishing and GDS, then our own checks
+#
+# The place-and-route tool and the simulator come from tools/tools.mk as
+# $(PNR) (runs a Tcl script: $(PNR) -exit SCRIPT) and $(SIM_RUN) (compiles and
+# runs a testbench from a file list: $(SIM_RUN) FILELIST TOP).
+
+FLOW_BUILD ?= build/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+PLACED_STAGE ?= 3_place
+BACK_THREADS ?= 4
+ROUTE_THREADS ?= 8
+PYTHON ?= python3
+KLAYOUT ?= klayout
+
+back_libs = $(PLATFORM_DIR)/lib/NLDM
+vt_libs = $(foreach vt,LVT RVT SLVT,\
+  $(back_libs)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(back_libs)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(back_libs)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(back_libs)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(back_libs)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+
+# The SRAMs have one (typical) view, used at every corner with a 10% derate.
+export MACRO_LIBS ?= $(back_libs)/fakeram_256x128.lib $(back_libs)/fakeram7_128x64.lib
+export LIBS_SLOW ?= $(call vt_libs,SS)
+export LIBS_TYPICAL ?= $(call vt_libs,TT)
+export LIBS_FAST ?= $(call vt_libs,FF)
+export SDC_FUNC ?= constraints/pag_func.sdc
+export SDC_SHIFT ?= constraints/pag_shift.sdc
+export SDC_MBIST ?= constraints/pag_mbist.sdc
+export PLATFORM_DIR FLOW_BUILD PLACED_STAGE BACK_THREADS ROUTE_THREADS
+
+# Cells that repair may not add (weak and scan-less cells), and the hold
+# buffers that it may, which the first pattern would bar
+export BACK_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*
+export HOLD_CELLS ?= HB*_ASAP7*
+
+# Clock tree: times in ps, as the libraries have them
+export CTS_ROOT_BUF ?= BUFx16f_ASAP7_75t_L
+export CTS_BUF_LIST ?= BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+export SRAM_CLOCK_BUF ?= BUFx12f_ASAP7_75t_L
+export SRAM_CLOCK_DELAY ?= 35
+export SRAM_CLOCK_TRIES ?= 12
+export CTS_MAX_SKEW ?= 30
+export CTS_MAX_SINK_SLEW ?= 55
+export CTS_NDR ?= half
+export SETUP_MARGIN ?= 10
+export HOLD_MARGIN ?= 5
+
+# Routing
+export SIGNAL_LAYERS ?= M2-M7
+export CLOCK_LAYERS ?= M4-M7
+export GRT_ADJUSTMENT ?= 0.25
+
+# ECO on the routed design
+export ECO_ROUNDS ?= 2
+export ECO_SETUP_MARGIN ?= 5
+export ECO_HOLD_MARGIN ?= 3
+
+# Finishing
+export FILL_CELLS ?= $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+
+back_sdc = $(SDC_FUNC) $(SDC_SHIFT) $(SDC_MBIST) $(wildcard constraints/*.tcl)
+back_logs = $(FLOW_BUILD)/logs
+back_reports = $(FLOW_BUILD)/reports
+
+# Each stage reads the database of the one before and writes its own .odb and
+# .def. As in flow/flow.mk, a stage runs again only when the content of its
+# inputs changes (the hash rule there); the settings above are in this file,
+# which is an input of every stage.
+define back_stage
+	@test -n "$(PNR)" || { echo "PNR is not set (tools/tools.mk)"; exit 1; }
+	@mkdir -p $(back_logs) $(back_reports)
+	$(3) $(PNR) -exit $(1) > $(back_logs)/$(2).log 2>&1 || { tail -20 $(back_logs)/$(2).log; exit 1; }
+endef
+
+back_hooks = $(wildcard tools/hooks/*.tcl)
+inputs_4_cts = flow/cts.tcl flow/back.mk $(back_hooks) $(back_sdc) $(FLOW_BUILD)/$(PLACED_STAGE).odb
+inputs_5_1_grt = flow/route.tcl flow/back.mk $(back_hooks) $(back_sdc) $(FLOW_BUILD)/4_cts.odb
+inputs_5_2_route = flow/route.tcl flow/back.mk $(back_hooks) $(back_sdc) $(FLOW_BUILD)/5_1_grt.odb
+inputs_5_3_eco = flow/eco.tcl flow/back.mk $(back_hooks) $(back_sdc) $(FLOW_BUILD)/5_2_route.odb
+inputs_6_final = flow/finish.tcl flow/back.mk $(back_sdc) $(FLOW_BUILD)/5_3_eco.odb
+inputs_6_gds = flow/gds.py flow/back.mk $(FLOW_BUILD)/6_final.def
+
+$(FLOW_BUILD)/hash/4_cts.sha: $(FLOW_BUILD)/$(PLACED_STAGE).odb
+$(FLOW_BUILD)/hash/5_1_grt.sha: $(FLOW_BUILD)/4_cts.odb
+$(FLOW_BUILD)/hash/5_2_route.sha: $(FLOW_BUILD)/5_1_grt.odb
+$(FLOW_BUILD)/hash/5_3_eco.sha: $(FLOW_BUILD)/5_2_route.odb
+$(FLOW_BUILD)/hash/6_final.sha: $(FLOW_BUILD)/5_3_eco.odb
+$(FLOW_BUILD)/hash/6_gds.sha: $(FLOW_BUILD)/6_final.odb
+
+$(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/hash/4_cts.sha
+	$(call back_stage,flow/cts.tcl,4_cts)
+
+$(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/hash/5_1_grt.sha
+	$(call back_stage,flow/route.tcl,5_1_grt,ROUTE_STEP=global)
+
+$(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/hash/5_2_route.sha
+	$(call back_stage,flow/route.tcl,5_2_route,ROUTE_STEP=detail)
+
+$(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/hash/5_3_eco.sha
+	$(call back_stage,flow/eco.tcl,5_3_eco)
+
+# The final stage also writes 6_final.def, .v, .sdc and .spef.
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/hash/6_final.sha
+	$(call back_stage,flow/finish.tcl,6_final)
+
+$(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.v $(FLOW_BUILD)/6_final.spef: $(FLOW_BUILD)/6_final.odb
+
+# GDS and picture by KLayout, from the final DEF and the platform's layer map
+$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/hash/6_gds.sha
+	@mkdir -p $(back_logs) $(back_reports)
+	$(KLAYOUT) -zz -r flow/gds.py -rd in_def=$(FLOW_BUILD)/6_final.def -rd out_gds=$@ \
+	  -rd picture=$(back_reports)/layout.png -rd platform=$(PLATFORM_DIR) \
+	  > $(back_logs)/6_gds.log 2>&1 || { tail -20 $(back_logs)/6_gds.log; exit 1; }
+
+.PHONY: cts grt route eco finish gds back
+cts: $(FLOW_BUILD)/4_cts.odb
+grt: $(FLOW_BUILD)/5_1_grt.odb
+route: $(FLOW_BUILD)/5_2_route.odb
+eco: $(FLOW_BUILD)/5_3_eco.odb
+finish: $(FLOW_BUILD)/6_final.odb
+gds: $(FLOW_BUILD)/6_final.gds
+back: gds
+
+# Our own checks of the final layout
+export CLOCK_SKEW_LIMIT ?= 60
+export CLOCK_LATENCY_LIMIT ?= 380
+STA ?= sta
+VIRUS_REPORT ?= build/signoff/pag-virus/report.json
+WORKLOAD_REPORT ?= build/signoff/pag/report.json
+CHAIN_REPORT ?= $(FLOW_BUILD)/reports/scan_chains.rpt
+XPROP_NETLIST ?= $(FLOW_BUILD)/6_final.v
+
+# Each mode and corner is timed in a session of its own, so that no corner
+# mixes into another's clock arrivals.
+define clock_report
+	@mkdir -p $(back_logs); status=0; \
+	for mode in func shift mbist; do for corner in slow typical fast; do \
+	  log=$(back_logs)/clock_report_$(6)$${mode}_$$corner.log; \
+	  MODE=$$mode CORNER=$$corner NETLIST=$(1) SPEF=$(2) SDC_FUNC=$(3) SDC_SHIFT=$(4) SDC_MBIST=$(5) \
+	    $(STA) -no_init -no_splash -exit scripts/clock_report.tcl > $$log 2>&1 || status=1; \
+	  grep -E '^(func|shift|mbist) ' $$log || { echo "$$mode $$corner: no result, see $$log"; status=1; }; \
+	done; done; \
+	if [ $$status -ne 0 ]; then echo "clock_report: FAIL"; exit 1; fi; echo "clock_report: PASS"
+endef
+
+.PHONY: clock-report vt-share virus-ratio xprop scan-shift back-checks
+clock-report: $(FLOW_BUILD)/6_final.odb
+	$(call clock_report,$(FLOW_BUILD)/6_final.v,$(FLOW_BUILD)/6_final.spef,$(SDC_FUNC),$(SDC_SHIFT),$(SDC_MBIST))
+
+vt-share: $(FLOW_BUILD)/6_final.odb
+	$(PYTHON) scripts/vt_share.py $(FLOW_BUILD)/6_final.v
+
+virus-ratio:
+	$(PYTHON) scripts/virus_ratio.py $(VIRUS_REPORT) $(WORKLOAD_REPORT)
+
+xprop:
+	$(PYTHON) scripts/xprop.py $(XPROP_NETLIST)
+
+scan-shift: $(FLOW_BUILD)/6_final.odb
+	$(PYTHON) scripts/scan_shift.py $(FLOW_BUILD)/6_final.v --chains $(CHAIN_REPORT)
+
+back-checks: clock-report vt-share xprop scan-shift
+
+# Each check must be seen to fail on its small bad input in tests/cases.
+define expect_failure
+	@echo "expecting a failure: $(1)"; \
+	if $(2); then echo "$(1): the check passed a bad input"; exit 1; else echo "$(1): failed as it should"; fi
+endef
+
+.PHONY: test-clock-report test-vt-share test-virus-ratio test-xprop test-scan-shift test-back-checks
+test-clock-report:
+	$(call expect_failure,clock_report,$(MAKE) --no-print-directory clock-report-case)
+
+.PHONY: clock-report-case
+clock-report-case:
+	$(call clock_report,tests/cases/clock_report/pag_skewed.v,,tests/cases/clock_report/pag.sdc,tests/cases/clock_report/pag.sdc,tests/cases/clock_report/pag.sdc,case_)
+
+test-vt-share:
+	$(call expect_failure,vt_share,$(PYTHON) scripts/vt_share.py tests/cases/vt_share/slvt_heavy.v)
+
+test-virus-ratio:
+	$(call expect_failure,virus_ratio,$(PYTHON) scripts/virus_ratio.py tests/cases/virus_ratio/virus.json tests/cases/virus_ratio/workload.json)
+
+test-xprop:
+	$(call expect_failure,xprop,$(PYTHON) scripts/xprop.py tests/cases/xprop/pag_unreset.v --work $(FLOW_BUILD)/xprop_case)
+
+test-scan-shift:
+	$(call expect_failure,scan_shift,$(PYTHON) scripts/scan_shift.py tests/cases/scan_shift/pag_crossed.v --chains tests/cases/scan_shift/chains.rpt --work $(FLOW_BUILD)/scan_shift_case)
+
+test-back-checks: test-clock-report test-vt-share test-virus-ratio test-xprop test-scan-shift

@@ -1,0 +1,26 @@
+# Placement repair and detailed placement
+
+source flow/libraries.tcl
+read_db $build/3_2_scan_stitch.odb
+read_sdc constraints/pag_func.sdc
+source $platform/setRC.tcl
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+estimate_parasitics -placement
+
+# Scan enable and the other wide nets get their buffer trees here. Scan enable
+# is held by case analysis in this mode, so its port is buffered explicitly.
+repair_design -case_ports
+repair_timing -setup
+
+detailed_placement
+improve_placement
+check_placement
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+
+write_db $build/3_place.odb
+write_def $build/3_place.def
+write_verilog $build/3_place.v

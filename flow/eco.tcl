@@ -1,0 +1,72 @@
+# ECO on the routed design: repair what extraction shows, reroute the changes
+
+set_thread_count $::env(ROUTE_THREADS)
+set build $::env(FLOW_BUILD)
+set reports $build/reports
+
+# Libraries, design, modes and corners
+foreach lib [concat $::env(LIBS_SLOW) $::env(LIBS_TYPICAL) $::env(LIBS_FAST) $::env(MACRO_LIBS)] {
+  read_liberty $lib
+}
+read_db $build/5_2_route.odb
+
+set ::clock_tree_built 1
+set modes {func shift mbist}
+foreach mode $modes {
+  read_sdc -mode $mode $::env(SDC_[string toupper $mode])
+}
+foreach mode $modes {
+  foreach corner {slow typical fast} {
+    define_scene ${mode}_$corner -mode $mode \
+      -liberty [concat $::env(LIBS_[string toupper $corner]) $::env(MACRO_LIBS)]
+  }
+}
+set_mode func
+
+set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+set_extraction_rules_file -flow $rules
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(BACK_DONT_USE)
+unset_dont_use $::env(HOLD_CELLS)
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(GRT_ADJUSTMENT)
+
+# Rounds of repair on extracted wires
+# A round edits the cells inside an incremental global route, so that only
+# the nets that the edits touch are routed again in detail.
+for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
+  extract_parasitics -ext_model_file $rules -for_timing
+  set setup [sta::worst_slack -max]
+  set hold [sta::worst_slack -min]
+  puts [format "ECO round %d: worst setup slack %.1f ps, worst hold slack %.1f ps" $round $setup $hold]
+  if {$setup >= 0 && $hold >= 0} break
+
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $reports/5_3_eco_drc.rpt -verbose 1
+}
+
+foreach hook [glob -nocomplain tools/hooks/eco_routed.tcl] { source $hook }
+
+# Extraction can drop the router's patches, so markers are looked for once
+# more, and the route mends any before the database is saved.
+drt::check_drc -output_file $reports/5_3_eco_drc.rpt
+set drc [open $reports/5_3_eco_drc.rpt]
+set markers [llength [regexp -all -inline -line {^\s*violation type} [read $drc]]]
+close $drc
+if {$markers > 0} {
+  detailed_route -output_drc $reports/5_3_eco_drc.rpt -verbose 1
+}
+write_db $build/5_3_eco.odb
+write_def $build/5_3_eco.def
+
+extract_parasitics -ext_model_file $rules -for_timing
+report_checks -path_delay max -group_path_count 5 > $reports/5_3_eco_timing.rpt
+report_checks -path_delay min -group_path_count 5 >> $reports/5_3_eco_timing.rpt
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area
