@@ -1,0 +1,52 @@
+# pag: RTL to GDS and sign-off
+
+SIGNOFF ?= signoff
+PYTHON ?= python3
+CONFIG = signoff/pag.toml
+FLOW_BUILD ?= build/flow
+export FLOW_BUILD
+
+.PHONY: all flow bench function early ci signoff own-checks clean
+all: flow
+
+include tools/tools.mk
+include flow/flow.mk
+include flow/back.mk
+include model/model.mk
+
+# Bench, coverage and mutants on the RTL
+bench:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/bench
+
+function:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
+
+# Constraints and taps on the placed design, before routing
+early: $(FLOW_BUILD)/3_place.def
+	$(SIGNOFF) run $(CONFIG) --early $(FLOW_BUILD)/3_place.def --out build/signoff/early
+
+$(FLOW_BUILD)/3_place.def: $(FLOW_BUILD)/3_place.odb
+
+# What CI runs on every landing: the RTL checks, the flow at full size as far
+# as it goes, the early sign-off and the floorplan check
+# A step that fails stops CI unless signoff/pending lists it as open, under
+# the key flow:STEP.
+ci:
+	sh scripts/ci_step.sh function $(MAKE) function
+	sh scripts/ci_step.sh place $(MAKE) place
+	sh scripts/ci_step.sh early $(MAKE) early
+	sh scripts/ci_step.sh check_floorplan $(MAKE) check-floorplan
+	sh scripts/ci_step.sh test_check_floorplan $(MAKE) test-check-floorplan
+	@echo "CI: every step passed or is listed as open"
+
+# The whole sign-off with the project's own measurement scripts
+flow: gds
+
+signoff: flow
+	$(SIGNOFF) run $(CONFIG) --out build/signoff/pag
+	$(MAKE) own-checks
+
+own-checks: back-checks virus-ratio test-back-checks test-check-floorplan
+
+clean:
+	rm -rf build/flow build/signoff
