@@ -31,11 +31,13 @@ foreach inst [$block getInsts] {
 set utilization 0.58
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
 
-# Rows are 0.27 um and sites 0.054 um; the core keeps whole pairs of rows.
+# Sites are 0.054 um and rows 0.27 um. The core height is a whole number of
+# eight rows (2.16 um), so that a bank flush with the north edge also has its
+# pins on the 0.048 um M4 tracks.
 set site_w 0.054
 set row_h 0.27
 set core_w [expr {round(sqrt(1.5 * $core_area) / $site_w) * $site_w}]
-set core_h [expr {round(sqrt($core_area / 1.5) / (2 * $row_h)) * 2 * $row_h}]
+set core_h [expr {round(sqrt($core_area / 1.5) / (8 * $row_h)) * 8 * $row_h}]
 set margin 2.16
 set die_w [expr {$core_w + 2 * $margin}]
 set die_h [expr {$core_h + 2 * $margin}]

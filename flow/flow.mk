@@ -73,6 +73,7 @@ $(FLOW_BUILD)/power_sources.toml $(FLOW_BUILD)/reports/scan_chains.rpt: $(FLOW_B
 # Reports on the placed design: worst paths, congestion and a picture
 $(FLOW_BUILD)/reports/place_timing.rpt: $(FLOW_BUILD)/3_place.odb flow/place_reports.tcl
 	$(call front_stage,flow/place_reports.tcl,3_reports)
+	@sed -n '/Final congestion report/,/Total wirelength/p' $(FRONT_LOGS)/3_reports.log > $(FRONT_REPORTS)/place_congestion.rpt
 
 $(FLOW_BUILD)/reports/place.png: $(FLOW_BUILD)/3_place.odb flow/picture.tcl
 	@mkdir -p $(FRONT_REPORTS)

@@ -15,3 +15,7 @@ foreach vt {LVT RVT SLVT} {
 }
 read_liberty $lib_dir/fakeram_256x128.lib
 read_liberty $lib_dir/fakeram7_128x64.lib
+
+# Repair adds none of the thin xp cells (routability), no flop without a scan
+# twin and no clock gate of its own
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* ICG*}

@@ -22,7 +22,7 @@ set core_lly [expr {[$core yMin] / double($dbu)}]
 # Bumps on a 50 um grid centred on the die, VDD and VSS alternating in both
 # directions, none over the keep-out
 set bump_pitch 50.0
-set pad 16.0
+set pad 17.0
 set keepout 40.0
 set columns [expr {int(floor(($die_w - $pad) / $bump_pitch)) + 1}]
 set rows [expr {int(floor(($die_h - $pad) / $bump_pitch)) + 1}]
@@ -131,7 +131,7 @@ foreach net_name {VDD VSS} {
   }
 }
 
-# Pads. A pad's 16 um footprint is drawn on the two straps of its own net under
+# Pads. A pad's 17 um footprint is drawn on the two straps of its own net under
 # it, so that the pin shorts none of the other net's straps.
 set count 0
 set sources {VDD {} VSS {}}

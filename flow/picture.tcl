@@ -11,12 +11,10 @@ read_lef $platform/lef/fakeram_256x128.lef
 read_lef $platform/lef/fakeram7_128x64.lef
 read_def $build/3_place.def
 
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Layers/M8" visible true
-gui::set_display_controls "Layers/M9" visible true
-gui::set_display_controls "Nets/*" visible false
-gui::set_display_controls "Nets/Power" visible true
-gui::set_display_controls "Nets/Ground" visible true
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Blockages/*" visible true
-save_image -resolution 0.25 $build/reports/place.png
+# Cells, macros, the keep-out and the M8/M9 grid; the rails and the via
+# stacks would hide the cells
+set options {}
+foreach layer {M1 M2 M3 M5 M6 M7 V1 V2 V3 V4 V5 V6 V7 V8} {
+  lappend options -display_option [list Layers/$layer false]
+}
+save_image -resolution 0.25 {*}$options $build/reports/place.png

@@ -36,5 +36,6 @@ foreach {unit figures} [lsort -stride 2 -index {1 0} -real $worst] {
 }
 close $channel
 
-# Congestion from a trial global route, which is not kept
-global_route -allow_congestion -congestion_report_file $reports/place_congestion.rpt -verbose > $reports/place_global_route.log
+# Congestion from a trial global route, which is not kept; make copies its
+# table from the log
+global_route -allow_congestion -verbose

@@ -178,6 +178,17 @@ for found in re.finditer(r"^\s*- (\S+)(.*?);", section("NETS"), re.S | re.M):
         net_pins.setdefault(net, []).append((instance, pin))
         pin_net[(instance, pin)] = net
 scan_flops = {name for name, (m, b, o) in components.items() if m.startswith("SDFH")}
+def scan_targets(net, port, depth=8):
+    """Scan inputs and the scan output reached from net through buffers and inverters."""
+    found = []
+    for instance, pin in net_pins.get(net, []):
+        if (instance, pin) == ("PIN", port) or (pin == "SI" and instance in scan_flops):
+            found.append((instance, pin))
+        elif pin == "A" and depth and components.get(instance, ("",))[0].startswith(("BUF", "INV", "HB")):
+            found += scan_targets(pin_net.get((instance, "Y")), port, depth - 1)
+    return found
+
+
 lengths = []
 seen = set()
 broken = []
@@ -185,15 +196,15 @@ for i in range(args.chains):
     net = pin_net.get(("PIN", f"scan_in[{i}]"))
     length = 0
     while net is not None:
-        if ("PIN", f"scan_out[{i}]") in net_pins.get(net, []):
+        targets = scan_targets(net, f"scan_out[{i}]")
+        if targets == [("PIN", f"scan_out[{i}]")]:
             break
-        following = [inst for inst, pin in net_pins.get(net, []) if pin == "SI" and inst in scan_flops]
-        if len(following) != 1 or following[0] in seen:
+        if len(targets) != 1 or targets[0][0] in seen:
             net = None
             break
-        seen.add(following[0])
+        seen.add(targets[0][0])
         length += 1
-        net = pin_net.get((following[0], "QN"))
+        net = pin_net.get((targets[0][0], "QN"))
     if net is None or length == 0:
         broken.append(i)
     lengths.append(length)
@@ -206,7 +217,7 @@ check(0 < scan_en_loads <= 64, f"scan_en drives a buffer tree ({scan_en_loads} l
 # Supply wires: rails on M1 and M2, straps and collectors on M8 and M9; the
 # layers between hold only the via stacks
 supply_layers = set()
-for found in re.finditer(r"(?:ROUTED|NEW|FIXED|COVER|SHIELD) (M\d+) \d+", section("SPECIALNETS")):
+for found in re.finditer(r"(?:ROUTED|NEW|FIXED|COVER) (M\d+) \d+ \+ SHAPE (?:STRIPE|FOLLOWPIN|RING|COREWIRE) \( \S+ \S+ \) \(", section("SPECIALNETS")):
     supply_layers.add(found[1])
 check(supply_layers <= {"M1", "M2", "M8", "M9"} and {"M8", "M9"} <= supply_layers,
       f"supply wires on M1, M2, M8 and M9 ({' '.join(sorted(supply_layers))})")
