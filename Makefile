@@ -12,6 +12,7 @@ all: flow
 include tools/tools.mk
 include flow/flow.mk
 include flow/back.mk
+include flow/checks.mk
 include model/model.mk
 
 # Bench, coverage and mutants on the RTL
@@ -42,9 +43,14 @@ ci:
 # The whole sign-off with the project's own measurement scripts
 flow: gds
 
+# The sign-off run on the power virus, the power and drop on the sustained
+# workload, then our own checks; each runs even when one before it failed.
 signoff: flow
-	$(SIGNOFF) run $(CONFIG) --out build/signoff/pag
-	$(MAKE) own-checks
+	@status=0; \
+	$(SIGNOFF) run $(CONFIG) --out build/signoff/pag-virus || status=1; \
+	$(SIGNOFF) run $(CONFIG) -D workload=workload --only power,ir --out build/signoff/pag-workload || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
 
 own-checks: back-checks virus-ratio test-back-checks test-check-floorplan
 

@@ -1,4 +1,4 @@
-# Layout back end: clock tree, routing, ECO, finishing and GDS, then our own checks
+# Layout back end: clock tree, routing, ECO, finishing and GDS
 #
 # The place-and-route tool and the simulator come from tools/tools.mk as
 # $(PNR) (runs a Tcl script: $(PNR) -exit SCRIPT) and $(SIM_RUN) (compiles and
@@ -122,71 +122,3 @@ eco: $(FLOW_BUILD)/5_3_eco.odb
 finish: $(FLOW_BUILD)/6_final.odb
 gds: $(FLOW_BUILD)/6_final.gds
 back: gds
-
-# Our own checks of the final layout
-export CLOCK_SKEW_LIMIT ?= 60
-export CLOCK_LATENCY_LIMIT ?= 380
-STA ?= sta
-VIRUS_REPORT ?= build/signoff/pag-virus/report.json
-WORKLOAD_REPORT ?= build/signoff/pag/report.json
-CHAIN_REPORT ?= $(FLOW_BUILD)/reports/scan_chains.rpt
-XPROP_NETLIST ?= $(FLOW_BUILD)/6_final.v
-
-# Each mode and corner is timed in a session of its own, so that no corner
-# mixes into another's clock arrivals.
-define clock_report
-	@mkdir -p $(back_logs); status=0; \
-	for mode in func shift mbist; do for corner in slow typical fast; do \
-	  log=$(back_logs)/clock_report_$(6)$${mode}_$$corner.log; \
-	  MODE=$$mode CORNER=$$corner NETLIST=$(1) SPEF=$(2) SDC_FUNC=$(3) SDC_SHIFT=$(4) SDC_MBIST=$(5) \
-	    $(STA) -no_init -no_splash -exit scripts/clock_report.tcl > $$log 2>&1 || status=1; \
-	  grep -E '^(func|shift|mbist) ' $$log || { echo "$$mode $$corner: no result, see $$log"; status=1; }; \
-	done; done; \
-	if [ $$status -ne 0 ]; then echo "clock_report: FAIL"; exit 1; fi; echo "clock_report: PASS"
-endef
-
-.PHONY: clock-report vt-share virus-ratio xprop scan-shift back-checks
-clock-report: $(FLOW_BUILD)/6_final.odb
-	$(call clock_report,$(FLOW_BUILD)/6_final.v,$(FLOW_BUILD)/6_final.spef,$(SDC_FUNC),$(SDC_SHIFT),$(SDC_MBIST))
-
-vt-share: $(FLOW_BUILD)/6_final.odb
-	$(PYTHON) scripts/vt_share.py $(FLOW_BUILD)/6_final.v
-
-virus-ratio:
-	$(PYTHON) scripts/virus_ratio.py $(VIRUS_REPORT) $(WORKLOAD_REPORT)
-
-xprop:
-	$(PYTHON) scripts/xprop.py $(XPROP_NETLIST)
-
-scan-shift: $(FLOW_BUILD)/6_final.odb
-	$(PYTHON) scripts/scan_shift.py $(FLOW_BUILD)/6_final.v --chains $(CHAIN_REPORT)
-
-back-checks: clock-report vt-share xprop scan-shift
-
-# Each check must be seen to fail on its small bad input in tests/cases.
-define expect_failure
-	@echo "expecting a failure: $(1)"; \
-	if $(2); then echo "$(1): the check passed a bad input"; exit 1; else echo "$(1): failed as it should"; fi
-endef
-
-.PHONY: test-clock-report test-vt-share test-virus-ratio test-xprop test-scan-shift test-back-checks
-test-clock-report:
-	$(call expect_failure,clock_report,$(MAKE) --no-print-directory clock-report-case)
-
-.PHONY: clock-report-case
-clock-report-case:
-	$(call clock_report,tests/cases/clock_report/pag_skewed.v,,tests/cases/clock_report/pag.sdc,tests/cases/clock_report/pag.sdc,tests/cases/clock_report/pag.sdc,case_)
-
-test-vt-share:
-	$(call expect_failure,vt_share,$(PYTHON) scripts/vt_share.py tests/cases/vt_share/slvt_heavy.v)
-
-test-virus-ratio:
-	$(call expect_failure,virus_ratio,$(PYTHON) scripts/virus_ratio.py tests/cases/virus_ratio/virus.json tests/cases/virus_ratio/workload.json)
-
-test-xprop:
-	$(call expect_failure,xprop,$(PYTHON) scripts/xprop.py tests/cases/xprop/pag_unreset.v --work $(FLOW_BUILD)/xprop_case)
-
-test-scan-shift:
-	$(call expect_failure,scan_shift,$(PYTHON) scripts/scan_shift.py tests/cases/scan_shift/pag_crossed.v --chains tests/cases/scan_shift/chains.rpt --work $(FLOW_BUILD)/scan_shift_case)
-
-test-back-checks: test-clock-report test-vt-share test-virus-ratio test-xprop test-scan-shift
