@@ -425,8 +425,8 @@ Resets
      - 4 tck cycles, with tck running
      - the test data register, its control, done and request are cleared. A run in progress stops once the request's fall reaches the core, and the core drops its acknowledge. A new start is taken once that acknowledge has fallen.
    * - both
-     - both lengths
-     - both domains start clean; no BIST run starts, since the request is low.
+     - both lengths, and rst_n released no earlier than trst_n
+     - both domains start clean; no BIST run starts, since the request is low. At power-up the tck domain's request flop holds any value until trst_n has been clocked, so the core must stay in reset until then; released earlier, the core would see an arbitrary request as it leaves reset.
 
 The first cycle after the synchronized reset releases, every stream may transfer. The synchronizer adds two or three clk cycles between rst_n and the internal reset, in both directions.
 

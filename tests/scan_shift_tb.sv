@@ -2,19 +2,8 @@
 `timescale 1ns / 1ps
 
 module scan_shift_tb;
-  // LENGTH[i] is the flop count of chain i, from the flow's chain report.
-  `include "scan_lengths.svh"
-
   localparam int CHAINS = 48;
   localparam int EXTRA = 64;
-  localparam int MAX_LENGTH = max_length();
-  localparam int CYCLES = MAX_LENGTH + EXTRA;
-
-  function automatic int max_length();
-    int longest = 0;
-    foreach (LENGTH[i]) longest = LENGTH[i] > longest ? LENGTH[i] : longest;
-    return longest;
-  endfunction
 
   logic clk = 1'b0;
   logic tck = 1'b0;
@@ -60,6 +49,19 @@ module scan_shift_tb;
 
   pag dut (.*);
 
+  // Written from the chain report: LENGTH and LAST of each chain, and
+  // last_qn, the output pin of the flop that the report puts last.
+  `include "scan_chains.svh"
+
+  localparam int MAX_LENGTH = max_length();
+  localparam int CYCLES = MAX_LENGTH + EXTRA;
+
+  function automatic int max_length();
+    int longest = 0;
+    foreach (LENGTH[i]) longest = LENGTH[i] > longest ? LENGTH[i] : longest;
+    return longest;
+  endfunction
+
   always #5 clk = ~clk;
   always #5 tck = ~tck;
 
@@ -67,6 +69,7 @@ module scan_shift_tb;
   // chain's ports shows the wrong pattern.
   logic pattern [CHAINS][CYCLES];
   logic seen [CHAINS][CYCLES];
+  logic seen_last [CHAINS][CYCLES];
 
   initial begin
     void'($urandom(7));
@@ -76,36 +79,68 @@ module scan_shift_tb;
       for (int i = 0; i < CHAINS; i++) scan_in[i] = pattern[i][t];
       @(posedge clk);
       #1;
-      for (int i = 0; i < CHAINS; i++) seen[i][t] = scan_out[i];
+      for (int i = 0; i < CHAINS; i++) begin
+        seen[i][t] = scan_out[i];
+        seen_last[i][t] = last_qn[i];
+      end
     end
     check();
     $finish;
   end
 
-  // After shift t, the last flop of a chain of length L holds the bit that
-  // went in at shift t - L + 1, inverted or not for the whole chain.
+  // Does chain i's output carry chain j's input after length shifts,
+  // inverted when invert is set?
+  function automatic bit carries(int i, int j, int length, bit invert);
+    for (int t = length - 1; t < CYCLES; t++)
+      if (seen[i][t] !== (pattern[j][t - length + 1] ^ invert)) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // What a wrong output looks like instead: another length, polarity or chain
+  function automatic string likeness(int i);
+    for (int offset = 0; offset < CHAINS; offset++) begin
+      int j = (i + offset) % CHAINS;
+      for (int length = 1; length <= CYCLES - EXTRA / 2; length++)
+        for (int invert = 0; invert < 2; invert++)
+          if (carries(i, j, length, invert[0]))
+            return $sformatf(", it carries the input of chain %0d after %0d shifts%s", j, length,
+                             invert[0] == length[0] ? "" : " with one inversion too many");
+    end
+    return "";
+  endfunction
+
+  // Every flop inverts, so after shift t the output of a chain of length L
+  // is the bit that went in at shift t - L + 1, inverted when L is odd. It
+  // must also be the output of the flop that the report puts last.
   task automatic check();
-    int broken = 0;
+    int wrong_chains = 0;
+    string list = "";
     for (int i = 0; i < CHAINS; i++) begin
       int length = LENGTH[i];
-      logic inverted = seen[i][length - 1] ^ pattern[i][0];
+      bit invert = length[0];
       int wrong = 0;
-      int first = -1;
+      int unknown = 0;
+      int strays = 0;
       for (int t = length - 1; t < CYCLES; t++) begin
-        if ($isunknown(seen[i][t]) || (seen[i][t] ^ inverted) !== pattern[i][t - length + 1]) begin
-          wrong++;
-          if (first < 0) first = t;
-        end
+        if ($isunknown(seen[i][t])) unknown++;
+        else if (seen[i][t] !== (pattern[i][t - length + 1] ^ invert)) wrong++;
       end
-      if (wrong > 0) begin
-        $display("SCAN chain %0d: %0d of %0d bits wrong for length %0d, first after shift %0d", i, wrong,
-                 CYCLES - length + 1, length, first);
-        broken++;
+      for (int t = 0; t < CYCLES; t++)
+        if (seen_last[i][t] !== seen[i][t]) strays++;
+      if (wrong + unknown > 0) begin
+        $display("SCAN chain %0d wrong: %0d of %0d bits wrong (%0d unknown) for %0d flops%s", i, wrong + unknown,
+                 CYCLES - length + 1, unknown, length, likeness(i));
+      end else if (strays > 0) begin
+        $display("SCAN chain %0d wrong: shifts right through %0d flops, but scan_out[%0d] differs from the last flop of the report, %s, in %0d of %0d shifts",
+                 i, length, i, LAST[i], strays, CYCLES);
       end else begin
-        $display("SCAN chain %0d: length %0d%s", i, length, inverted ? ", inverted" : "");
+        $display("SCAN chain %0d: %0d flops, %s, ends in %s", i, length, invert ? "inverting" : "not inverting", LAST[i]);
+        continue;
       end
+      wrong_chains++;
+      list = {list, list == "" ? "" : " ", $sformatf("%0d", i)};
     end
-    if (broken > 0) $error("SCAN FAIL: %0d of %0d chains broken or out of order", broken, CHAINS);
-    else $display("SCAN PASS: %0d chains shifted %0d bits each", CHAINS, CYCLES);
+    if (wrong_chains > 0) $error("SCAN FAIL: %0d of %0d chains wrong: %s", wrong_chains, CHAINS, list);
+    else $display("SCAN PASS: %0d shifts of a random pattern", CYCLES);
   endtask
 endmodule
