@@ -50,7 +50,10 @@ export HOLD_MARGIN ?= 5
 # Routing
 export SIGNAL_LAYERS ?= M2-M7
 export CLOCK_LAYERS ?= M4-M7
-export GRT_ADJUSTMENT ?= 0.25
+# Capacity held back on each layer for the detailed router. Over the bank rows
+# M1 to M4 are blocked, so M6 carries every horizontal route across them; the
+# grid's stacks are already taken off its capacity.
+export GRT_ADJUSTMENT ?= M2 0.3 M3 0.25 M4 0.25 M5 0.15 M6 0.15 M7 0.15
 
 # ECO on the routed design
 export ECO_ROUNDS ?= 2

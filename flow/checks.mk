@@ -10,13 +10,19 @@ XPROP_NETLIST ?= $(FLOW_BUILD)/6_final.v
 
 # Each mode and corner is timed in a session of its own, so that no corner
 # mixes into another's clock arrivals.
+# The nine sessions run CLOCK_REPORT_JOBS at a time; each prints its result
+# lines, and a session without one fails the check.
+CLOCK_REPORT_JOBS ?= 3
 define clock_report
-	@mkdir -p $(back_logs); status=0; \
+	@mkdir -p $(back_logs); \
+	for mode in func shift mbist; do for corner in slow typical fast; do echo $$mode $$corner; done; done | \
+	  xargs -P $(CLOCK_REPORT_JOBS) -L 1 sh -c 'MODE=$$0 CORNER=$$1 NETLIST=$(1) SPEF=$(2) SDC_FUNC=$(3) SDC_SHIFT=$(4) SDC_MBIST=$(5) \
+	    $(STA) -no_init -no_splash -exit scripts/clock_report.tcl > $(back_logs)/clock_report_$(6)$$0_$$1.log 2>&1'; \
+	status=$$?; \
 	for mode in func shift mbist; do for corner in slow typical fast; do \
 	  log=$(back_logs)/clock_report_$(6)$${mode}_$$corner.log; \
-	  MODE=$$mode CORNER=$$corner NETLIST=$(1) SPEF=$(2) SDC_FUNC=$(3) SDC_SHIFT=$(4) SDC_MBIST=$(5) \
-	    $(STA) -no_init -no_splash -exit scripts/clock_report.tcl > $$log 2>&1 || status=1; \
 	  grep -E '^(func|shift|mbist) ' $$log || { echo "$$mode $$corner: no result, see $$log"; status=1; }; \
+	  grep -q -E '^(func|shift|mbist) .* OVER' $$log && status=1; \
 	done; done; \
 	if [ $$status -ne 0 ]; then echo "clock_report: FAIL"; exit 1; fi; echo "clock_report: PASS"
 endef

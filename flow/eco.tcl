@@ -29,7 +29,9 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(BACK_DONT_USE)
 unset_dont_use $::env(HOLD_CELLS)
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
-set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(GRT_ADJUSTMENT)
+foreach {layer adjustment} $::env(GRT_ADJUSTMENT) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 
 # Rounds of repair on extracted wires
 # A round edits the cells inside an incremental global route, so that only

@@ -1,4 +1,4 @@
-# Power grid: M1/M2 rails, M8 collectors, M9 straps and bumps
+# Power grid: M1/M2 rails, M8 and M9 straps and bumps
 
 source flow/libraries.tcl
 read_db $build/2_2_taps.odb
@@ -64,71 +64,132 @@ add_pdn_connect -grid macros -layers {M4 M9} -max_columns 2
 # Untrimmed, the M8 and M9 straps run on over the keep-out, which has no rails
 pdngen -skip_trim
 
-# M8 collectors under each bump row: narrow straps midway between rails, VDD
-# below the row's centre and VSS above it, so that every rail's stack still
-# reaches M9. They stop short of the macros, whose own stacks land on M8 at
-# other heights. They are drawn after the grid because the grid builder takes
+# M8 straps tie every M9 strap to every other strap of its net across the whole
+# core, macros included (the macros block only M1 to M4). Each strap is centred
+# on a rail of its own net, whose stacks end in it, and is narrow enough to keep
+# 0.04 um from the stacks of the other net's rails on either side. A strap is
+# kept only where it clears every stack of the other net over its whole length,
+# so over the macros a strap moves to the next rail that passes between their
+# M4 pin stacks. They are drawn after the grid because the grid builder takes
 # any M8 in a rail's path as a blocked stack.
+set m2 [$tech findLayer M2]
 set m8 [$tech findLayer M8]
 set m9 [$tech findLayer M9]
+set v8 [$tech findLayer V8]
 set via89 [$tech findVia VIA89]
-set row_h 0.27
-set collector_w 0.12
-set collector_straps 8
+set m8_w 0.36
+set m8_pitch 2.16
+set m8_space 0.04
 set cut_pitch 0.114
-set core_urx [expr {[$core xMax] / double($dbu)}]
+set cut_space 0.057
+set bucket [expr {round(0.5 * $dbu)}]
 
-set macros {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+proc add_to_buckets {name box} {
+  upvar $name buckets
+  global bucket
+  lassign $box x1 y1 x2 y2
+  for {set key [expr {$y1 / $bucket}]} {$key <= $y2 / $bucket} {incr key} {
+    dict lappend buckets $key $box
   }
 }
+
+proc near_any {name x1 y1 x2 y2 space} {
+  upvar $name buckets
+  global bucket
+  for {set key [expr {($y1 - $space) / $bucket}]} {$key <= ($y2 + $space) / $bucket} {incr key} {
+    if {![dict exists $buckets $key]} continue
+    foreach box [dict get $buckets $key] {
+      lassign $box bx1 by1 bx2 by2
+      if {$bx1 < $x2 + $space && $bx2 > $x1 - $space && $by1 < $y2 + $space && $by2 > $y1 - $space} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# Rails, M9 straps, and the M8 and V8 shapes of every stack, by net
+set rails {}
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
-  set wire [lindex [$net getSWires] 0]
-  set straps {}
-  foreach box [$wire getWires] {
-    if {![$box isVia] && [$box getTechLayer] eq $m9} {
-      lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-  }
-  for {set row 0} {$row < $rows} {incr row} {
-    set rail [expr {int(floor(($bump_y0 + $row * $bump_pitch - $core_lly) / $row_h))}]
-    for {set i 0} {$i < $collector_straps} {incr i} {
-      set gap [expr {$net_name eq "VDD" ? $rail - 1 - $i : $rail + $i}]
-      set y [expr {round(($core_lly + ($gap + 0.5) * $row_h) * $dbu)}]
-      set half [expr {round($collector_w / 2 * $dbu)}]
-      set pieces [list [list [$core xMin] [$core xMax]]]
-      foreach macro $macros {
-        lassign $macro mx1 my1 mx2 my2
-        if {$y + $half < $my1 || $y - $half > $my2} continue
-        set kept {}
-        foreach piece $pieces {
-          lassign $piece x1 x2
-          if {$x2 <= $mx1 - $dbu || $x1 >= $mx2 + $dbu} {
-            lappend kept $piece
-            continue
-          }
-          if {$x1 < $mx1 - $dbu} { lappend kept [list $x1 [expr {$mx1 - $dbu}]] }
-          if {$x2 > $mx2 + $dbu} { lappend kept [list [expr {$mx2 + $dbu}] $x2] }
-        }
-        set pieces $kept
-      }
-      foreach piece $pieces {
-        lassign $piece x1 x2
-        odb::dbSBox_create $wire $m8 $x1 [expr {$y - $half}] $x2 [expr {$y + $half}] STRIPE
-        foreach strap $straps {
-          lassign $strap sx1 sy1 sx2 sy2
-          if {$sx1 < $x1 || $sx2 > $x2 || $y < $sy1 || $y > $sy2} continue
-          for {set x [expr {$sx1 + round(0.1 * $dbu)}]} {$x <= $sx2 - round(0.1 * $dbu)} {incr x [expr {round($cut_pitch * $dbu)}]} {
-            odb::dbSBox_create $wire $via89 $x $y STRIPE
+  dict set straps $net_name {}
+  dict set pads $net_name {}
+  dict set cuts $net_name {}
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia]} {
+        foreach shape [$box getViaBoxes] {
+          set layer [$shape getTechLayer]
+          set rect [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+          if {$layer eq $m8} {
+            set net_pads [dict get $pads $net_name]
+            add_to_buckets net_pads $rect
+            dict set pads $net_name $net_pads
+          } elseif {$layer eq $v8} {
+            set net_cuts [dict get $cuts $net_name]
+            add_to_buckets net_cuts $rect
+            dict set cuts $net_name $net_cuts
           }
         }
+      } elseif {[$box getTechLayer] eq $m9} {
+        dict lappend straps $net_name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      } elseif {[$box getTechLayer] eq $m2} {
+        dict set rails [expr {([$box yMin] + [$box yMax]) / 2}] $net_name
       }
     }
   }
+}
+
+# Straps from the bottom of the core up, on the first free rail of each net
+# once a pitch has passed since that net's last strap
+set x1 [$core xMin]
+set x2 [$core xMax]
+set half [expr {round($m8_w / 2 * $dbu)}]
+set space [expr {round($m8_space * $dbu)}]
+set last {VDD -1e9 VSS -1e9}
+set m8_straps {VDD {} VSS {}}
+foreach y [lsort -integer [dict keys $rails]] {
+  set net_name [dict get $rails $y]
+  set other [expr {$net_name eq "VDD" ? "VSS" : "VDD"}]
+  if {$y - [dict get $last $net_name] < round($m8_pitch * $dbu)} continue
+  if {$y - $half < [$core yMin] || $y + $half > [$core yMax]} continue
+  set other_pads [dict get $pads $other]
+  if {[near_any other_pads $x1 [expr {$y - $half}] $x2 [expr {$y + $half}] $space]} continue
+  set own_pads [dict get $pads $net_name]
+  if {[near_any own_pads $x1 [expr {$y - $half - $space}] $x2 [expr {$y - $half}] 0]
+      || [near_any own_pads $x1 [expr {$y + $half}] $x2 [expr {$y + $half + $space}] 0]} continue
+  dict set last $net_name $y
+  dict lappend m8_straps $net_name $y
+  set rect [list $x1 [expr {$y - $half}] $x2 [expr {$y + $half}]]
+  add_to_buckets other_pads $rect
+  dict set pads $other $other_pads
+}
+
+# Cuts to M9 in three rows where a strap crosses a strap of its own net, none
+# closer than the cut spacing to the cuts of a stack already there
+set cut_step [expr {round($cut_pitch * $dbu)}]
+set cut_half [expr {round(0.02 * $dbu)}]
+set cut_gap [expr {round($cut_space * $dbu)}]
+foreach net_name {VDD VSS} {
+  set wire [lindex [[$block findNet $net_name] getSWires] 0]
+  set net_cuts [dict get $cuts $net_name]
+  set count 0
+  foreach y [dict get $m8_straps $net_name] {
+    odb::dbSBox_create $wire $m8 $x1 [expr {$y - $half}] $x2 [expr {$y + $half}] STRIPE
+    foreach strap [dict get $straps $net_name] {
+      lassign $strap sx1 sy1 sx2 sy2
+      if {$y - $half < $sy1 || $y + $half > $sy2} continue
+      foreach row {-1 0 1} {
+        set cy [expr {$y + $row * $cut_step}]
+        for {set x [expr {$sx1 + round(0.1 * $dbu)}]} {$x <= $sx2 - round(0.1 * $dbu)} {incr x $cut_step} {
+          if {[near_any net_cuts [expr {$x - $cut_half}] [expr {$cy - $cut_half}] [expr {$x + $cut_half}] [expr {$cy + $cut_half}] $cut_gap]} continue
+          odb::dbSBox_create $wire $via89 $x $cy STRIPE
+          incr count
+        }
+      }
+    }
+  }
+  puts "pdn: $net_name [llength [dict get $m8_straps $net_name]] M8 straps, $count cuts to M9"
 }
 
 # Pads. A pad's 17 um footprint is drawn on the two straps of its own net under

@@ -34,7 +34,9 @@ unset_dont_use $::env(HOLD_CELLS)
 
 # Signals stay on M1 to M7, since M8 and M9 carry the supply.
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
-set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(GRT_ADJUSTMENT)
+foreach {layer adjustment} $::env(GRT_ADJUSTMENT) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 
 if {$step eq "global"} {
   set_thread_count $::env(BACK_THREADS)

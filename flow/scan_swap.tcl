@@ -61,5 +61,21 @@ if {[llength $left]} {
   error "scan: flops without a scan twin: [lsort -unique $left]"
 }
 
+# The rebuilt flops come without supply connections, and the grid's rules (kept
+# in the database) are run again to join them to VDD and VSS.
+global_connect
+set unpowered 0
+foreach inst [$block getInsts] {
+  foreach pin {VDD VSS} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] eq "NULL"} {
+      incr unpowered
+    }
+  }
+}
+if {$unpowered} {
+  error "scan: $unpowered supply pins left unconnected"
+}
+
 write_db $build/2_4_scan_swap.odb
 write_def $build/2_4_scan_swap.def
