@@ -175,7 +175,7 @@ A unit is complete when every plane-page has left its channel. The tracker entry
 Tracker rules
 -------------
 
-The tracker has TRACKER_ENTRIES entries, TRACKER_ENTRIES / 16 for each die (four at 64). An entry is open while it is valid and its next expected index is below U. A header's word line and mode form its tag, searched only within the die's entries.
+The tracker has TRACKER_ENTRIES entries, TRACKER_ENTRIES / 16 for each die (five at 80). An entry is open while it is valid and its next expected index is below U. A header's word line and mode form its tag, searched only within the die's entries.
 
 .. list-table::
    :header-rows: 1

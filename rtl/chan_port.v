@@ -59,12 +59,23 @@ module chan_port (
 
   // handshake; rst is left out of accept because every register it steers is reset anyway
   wire fifo_nonempty = fifo_count != 3'd0;
-  wire accept = port_valid & ~bist_on & ch_ready;
-  wire advance = ~port_valid | accept;
-  wire take = advance & fifo_nonempty;
+  wire can_accept = port_valid & ~bist_on;
   wire word_end = beat_sel[3];
-  wire pop = take & word_end;
-  wire page_end = accept & port_last;
+
+  // ch_ready arrives late from the channel, so every register steered by the
+  // handshake has both of its next values worked out from registered state,
+  // one for a beat taken (suffix _t) and one for a beat held (_h), and
+  // ch_ready only picks between them in front of the register.
+  wire advance_t = ~port_valid | can_accept;
+  wire advance_h = ~port_valid;
+  wire take_t = advance_t & fifo_nonempty;
+  wire take_h = advance_h & fifo_nonempty;
+  wire pop_t = take_t & word_end;
+  wire pop_h = take_h & word_end;
+  wire page_end_t = can_accept & port_last;
+  wire take = ch_ready ? take_t : take_h;
+  wire pop = ch_ready ? pop_t : pop_h;
+  wire page_end = ch_ready & page_end_t;
 
   // gearbox
   reg [127:0] head_word;
@@ -95,6 +106,25 @@ module chan_port (
     .crc_out(crc_next)
   );
 
+  // next control state for each outcome
+  wire [3:0] head_sel_rot = {head_sel[2:0], head_sel[3]};
+  wire [3:0] beat_sel_rot = {beat_sel[2:0], beat_sel[3]};
+  wire [2:0] fifo_count_in = fifo_count + {2'd0, word_valid};
+  wire       word_last_beat = head_last & word_end;
+
+  wire [3:0] head_sel_t = pop_t ? head_sel_rot : head_sel;
+  wire [3:0] head_sel_h = pop_h ? head_sel_rot : head_sel;
+  wire [2:0] fifo_count_t = fifo_count_in - {2'd0, pop_t};
+  wire [2:0] fifo_count_h = fifo_count_in - {2'd0, pop_h};
+  wire [3:0] beat_sel_t = take_t ? beat_sel_rot : beat_sel;
+  wire [3:0] beat_sel_h = take_h ? beat_sel_rot : beat_sel;
+  wire       port_valid_t = advance_t ? fifo_nonempty : port_valid;
+  wire       port_valid_h = advance_h ? fifo_nonempty : port_valid;
+  wire       port_last_t = take_t ? word_last_beat : port_last;
+  wire       port_last_h = take_h ? word_last_beat : port_last;
+  wire       page_start_t = take_t ? word_last_beat : page_start;
+  wire       page_start_h = take_h ? word_last_beat : page_start;
+
   // control registers
   always @(posedge clk) begin
     if (rst) begin
@@ -110,30 +140,28 @@ module chan_port (
     end else begin
       if (word_valid)
         wr_ptr <= wr_ptr + 2'd1;
-      if (pop)
-        head_sel <= {head_sel[2:0], head_sel[3]};
-      fifo_count <= fifo_count + {2'd0, word_valid} - {2'd0, pop};
-      if (take)
-        beat_sel <= {beat_sel[2:0], beat_sel[3]};
-      if (advance)
-        port_valid <= fifo_nonempty;
-      if (take) begin
-        port_last <= head_last & word_end;
-        page_start <= head_last & word_end;
-      end
+      head_sel <= ch_ready ? head_sel_t : head_sel_h;
+      fifo_count <= ch_ready ? fifo_count_t : fifo_count_h;
+      beat_sel <= ch_ready ? beat_sel_t : beat_sel_h;
+      port_valid <= ch_ready ? port_valid_t : port_valid_h;
+      port_last <= ch_ready ? port_last_t : port_last_h;
+      page_start <= ch_ready ? page_start_t : page_start_h;
       word_taken_q <= pop;
       page_done_q <= page_end;
     end
   end
 
   // identity queue count
+  wire [1:0] id_count_t = id_push & ~page_end_t ? id_count + 2'd1
+                        : page_end_t & ~id_push ? id_count - 2'd1
+                        : id_count;
+  wire [1:0] id_count_h = id_push ? id_count + 2'd1 : id_count;
+
   always @(posedge clk) begin
     if (rst)
       id_count <= 2'd0;
-    else if (id_push & ~page_end)
-      id_count <= id_count + 2'd1;
-    else if (page_end & ~id_push)
-      id_count <= id_count - 2'd1;
+    else
+      id_count <= ch_ready ? id_count_t : id_count_h;
   end
 
   // data registers, gated while the port is empty
@@ -153,30 +181,35 @@ module chan_port (
     end
   end
 
+  wire [31:0] port_data_t = take_t ? beat_data : port_data;
+  wire [31:0] port_data_h = take_h ? beat_data : port_data;
+  wire [31:0] crc_t = take_t ? crc_next : crc;
+  wire [31:0] crc_h = take_h ? crc_next : crc;
+
   always @(posedge port_clk) begin
-    if (take) begin
-      port_data <= beat_data;
-      crc <= crc_next;
-    end
+    port_data <= ch_ready ? port_data_t : port_data_h;
+    crc <= ch_ready ? crc_t : crc_h;
   end
 
   // identity queue; the head always drives the sideband
   wire [31:0] id_in = {id_die, id_plane, id_page, id_mode, id_unit, id_wl};
+  wire [31:0] id_head_t;
+  wire [31:0] id_next_t;
+  wire [31:0] id_head_h;
+  wire [31:0] id_next_h;
+
+  assign id_head_t = ~page_end_t ? id_head_h
+                   : id_push && id_count == 2'd1 ? id_in
+                   : id_next;
+  assign id_next_t = ~page_end_t ? id_next_h
+                   : id_push ? id_in
+                   : id_next;
+  assign id_head_h = id_push && id_count == 2'd0 ? id_in : id_head;
+  assign id_next_h = id_push && id_count != 2'd0 ? id_in : id_next;
 
   always @(posedge port_clk) begin
-    if (page_end) begin
-      if (id_push && id_count == 2'd1)
-        id_head <= id_in;
-      else
-        id_head <= id_next;
-      if (id_push)
-        id_next <= id_in;
-    end else if (id_push) begin
-      if (id_count == 2'd0)
-        id_head <= id_in;
-      else
-        id_next <= id_in;
-    end
+    id_head <= ch_ready ? id_head_t : id_head_h;
+    id_next <= ch_ready ? id_next_t : id_next_h;
   end
 
   // outputs

@@ -5,7 +5,7 @@ module pag_tb;
   import pag_tb_pkg::*;
 
   // The design keeps its default parameters; these mirror them.
-  localparam int TRACKER_ENTRIES = 64;
+  localparam int TRACKER_ENTRIES = 80;
   localparam int GROUP = TRACKER_ENTRIES / 16;
   localparam int MAX_RECORDS = 65536;
   localparam int FILE_WORDS = 8192;
