@@ -51,7 +51,7 @@ set strap_step 5.0
 set first_strap [expr {$bump_x0 - $strap_step / 2}]
 set first_strap [expr {$first_strap - 2 * $strap_step * floor(($first_strap - $core_llx - $strap_w) / (2 * $strap_step))}]
 add_pdn_stripe -grid core -layer M9 -width $strap_w -spacing [expr {$strap_step - $strap_w}] \
-  -pitch [expr {2 * $strap_step}] -offset [expr {$first_strap - $strap_w / 2 - $core_llx}] -starts_with POWER
+  -pitch [expr {2 * $strap_step}] -offset [expr {$first_strap - $core_llx}] -starts_with POWER
 
 # Stacks of two cut columns keep the blockage on M3 to M7 narrow
 add_pdn_connect -grid core -layers {M1 M2}

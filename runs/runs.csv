@@ -1,4 +1,7 @@
 run,commit,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC,cell area um2,cells,note
+route-3,1999e13,5_2_route (detailed route),-0.1 (at global route),-0.07,+8.2 (fast),707 tracks (M6),5075 markers (all on the grid: rails against 10 macros and 68 bump pins off their straps; 2 on signals),48480 (with macros),88318,80 tracker entries; chan_port late-ready rewrite; GRT held back less on M5 to M7
+cts-3,1999e13,4_cts (clock tree and repair),-21.8,-188,+5.4,not routed,not routed,48274 (with macros),84996,tree skew 17.2 ps by the builder and 64.3 ps by the timer with derates; 4934 hold buffers
+place-3,1999e13,3_place (detailed placement),+15.1,0,not timed,0 (trial global route),not routed,,78862,80 tracker entries; chan_port late-ready rewrite
 early-1,6eb66ba,early sign-off on 3_place.def,not judged,not judged,not judged,not routed,not routed,,,lock sdc constrained exceptions taps pass (PARTIAL)
 place-2,19f6387,3_place (detailed placement),-1.0,-1.0,not timed,0 (trial global route),not routed,12270 (movable),74714,SS; scan flops; ideal clock; OCV and uncertainty in; thin xp cells barred from repair
 place-1,e561f78,3_place (detailed placement),-38.4,-337,not timed,not routed,not routed,not measured,not measured,SS; scan flops; ideal clock; OCV and uncertainty in
