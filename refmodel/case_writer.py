@@ -2,8 +2,8 @@
 
 Every record is two 128-bit words. Stream records tell a stream driver what to
 send; expectation records list the plane-pages each channel must send and the
-status words each source must report. Field positions are mirrored in
-tb/pag_tb_defs.svh.
+status words each source must report. Field positions are mirrored in the
+testbench package pag_tb_pkg.
 """
 
 import os
@@ -32,6 +32,8 @@ ERR_HEADER_BIT = 2
 ERR_TRAILER_CRC = 3
 ERR_EARLY_LAST = 4
 ERR_SECTOR_NUMBER = 5
+ERR_HEADER_LAST = 6
+ERR_TRAILER_NO_LAST = 7
 
 # Channel ready modes
 READY_HIGH = 0
@@ -114,7 +116,7 @@ class Case:
             # The intake decodes the corrupted header.
             header ^= 1 << handle["error_beat"]
         handle["seen"] = header
-        if handle["error"] == ERR_SECTOR_NUMBER and handle["error_sector"] == 0:
+        if handle["error"] in (ERR_SECTOR_NUMBER, ERR_HEADER_LAST) and handle["error_sector"] == 0:
             handle["result"] = FORMAT_ERROR
             return
         handle["result"] = self.model.lookup(handle["stream"], header)
@@ -127,7 +129,8 @@ class Case:
         elif handle["error"] in (ERR_DATA_BIT, ERR_HEADER_BIT, ERR_TRAILER_CRC):
             self.model.report(stream, CRC_ERROR, handle["seen"], handle["error_sector"],
                               record=record)
-        elif handle["error"] in (ERR_EARLY_LAST, ERR_SECTOR_NUMBER):
+        elif handle["error"] in (ERR_EARLY_LAST, ERR_SECTOR_NUMBER, ERR_HEADER_LAST,
+                                 ERR_TRAILER_NO_LAST):
             self.model.report(stream, FORMAT_ERROR, handle["seen"], handle["error_sector"],
                               record=record)
         elif self.model.commit(stream, handle["header"], handle["variant"], record) == ORDER_ERROR:

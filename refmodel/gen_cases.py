@@ -8,10 +8,10 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from case_writer import (Case, ERR_DATA_BIT, ERR_EARLY_LAST, ERR_HEADER_BIT,  # noqa: E402
-                         ERR_SECTOR_NUMBER, ERR_TRAILER_CRC, READY_HIGH, READY_LOW,
-                         READY_RANDOM)
+                         ERR_HEADER_LAST, ERR_SECTOR_NUMBER, ERR_TRAILER_CRC,
+                         ERR_TRAILER_NO_LAST, READY_HIGH, READY_LOW, READY_RANDOM)
 from pag_model import (HOST, READBACK, CONFIG_APPLIED, CONFIG_BUSY, CONFIG_REFUSED,  # noqa: E402
-                       CRC_ERROR, FORMAT_ERROR, VARIANT_INVERT, sector_header)
+                       CRC_ERROR, FORMAT_ERROR, VARIANT_INVERT, config_header, sector_header)
 
 H, R = HOST, READBACK
 
@@ -86,6 +86,18 @@ def errors():
     bad = case.page(R, 5, 3, wl=0x20, error=ERR_SECTOR_NUMBER, error_sector=2, sector_value=3)
     case.page(R, 5, 3, wl=0x20, resend=bad)
 
+    # A last on a later sector's header, and a trailer without last, which
+    # runs its sector on to the next beat with last; in the last sector and
+    # in an earlier one
+    bad = case.page(H, 4, 0, wl=0x30, error=ERR_HEADER_LAST, error_sector=3)
+    case.page(H, 4, 0, wl=0x30, resend=bad)
+    bad = case.page(H, 4, 1, wl=0x30, error=ERR_TRAILER_NO_LAST, error_sector=3)
+    case.page(H, 4, 1, wl=0x30, resend=bad)
+    bad = case.page(H, 4, 2, wl=0x30, error=ERR_TRAILER_NO_LAST, error_sector=1)
+    case.page(H, 4, 2, wl=0x30, resend=bad)
+    bad = case.page(H, 4, 3, wl=0x30, error=ERR_HEADER_LAST, error_sector=1)
+    case.page(H, 4, 3, wl=0x30, resend=bad)
+
     # One tag from both streams 300 cycles apart: both lookups pass, the
     # host's commit allocates and the read-back plane-page fails its commit.
     # Channel 0 must be idle, or the host may wait for a slot and lose.
@@ -130,6 +142,14 @@ def errors():
     case.end(second)
     case.page(H, 9, 1, wl=0x90)
 
+    # Two dies of one channel, last beats in one cycle: both commits join
+    # the channel's queue
+    case.wait_idle()
+    case.page(H, 8, 0, wl=0x98, sync_last=True)
+    case.page(R, 10, 0, wl=0x9A, sync_last=True)
+    case.page(H, 8, 1, wl=0x98)
+    case.page(R, 10, 1, wl=0x9A)
+
     # One tag 100 cycles apart (both lookups pass) and 300 apart (the second
     # lookup already sees the host's entry)
     case.wait_idle()
@@ -173,12 +193,15 @@ def errors():
     case.page(H, 1, 0, wl=0x1B)
     case.page(H, 1, 1, wl=0x1B)
 
-    # Unknown kind and a configuration packet on the read-back stream
+    # Unknown kind, a configuration packet whose second beat lacks last, and
+    # a configuration packet on the read-back stream
     case.raw(H, (0x3 << 124) | (0x77 << 64), 258, FORMAT_ERROR)
+    case.raw(H, config_header(0xFFFF, 16, 1), 4, FORMAT_ERROR)
     expect(case.config(0xFFFF, 4, 2, stream=R), FORMAT_ERROR)
 
-    # Full tracker: the status queue is filled so that completions are held,
-    # four one-plane units occupy the die's four entries and the fifth waits
+    # Full die: the status queue is filled so that completions are held,
+    # four one-plane units occupy four entries of the die and the fifth waits
+    # until the first one frees
     case.wait_idle()
     case.status_ready(H, False)
     for _ in range(8):
@@ -296,6 +319,28 @@ def backpressure():
     case.wait_idle()
     for channel in range(4):
         case.channel_ready(H, channel, READY_HIGH)
+    case.wait_idle()
+
+    # Four entries of every die, the most that one die can hold. With the
+    # status queue full of answers the sequencer holds its first unit
+    # completion, so a channel keeps two drained one-plane units waiting for
+    # their completions and two staged in its slots. The six slots allow
+    # three channels a round.
+    order = [4 * (n % 4) + n // 4 for n in range(16)]
+    for rnd in range(6):
+        dies = order[3 * rnd:3 * rnd + 3]
+        case.wait_idle()
+        case.status_ready(H, False)
+        for _ in range(8):
+            expect(case.config(0xFFFF, 4, 1, barrier=False), CONFIG_APPLIED)
+        case.sync(10 + rnd)
+        for unit in range(4):
+            for n, die in enumerate(dies):
+                case.page(H if n != 1 else R, die, 0, wl=0x600 + 16 * die + unit, unit=unit)
+        case.sync(20 + rnd)
+        case.status_ready(H, True)
+    case.wait_idle()
+    expect(case.config(0xFFFF, 16, 4), CONFIG_APPLIED)
     case.wait_idle()
     return case
 

@@ -744,9 +744,18 @@ module pag_tb;
     sync_wanted[s] = 0;
   endtask
 
+  // With short_gaps set, valid stays low for 1 to 3 cycles before every beat
+  bit short_gaps [2];
+
+  // A plane-page sent with FLAG_TIMED_LAST raises last_waiting before its
+  // final trailer and offers that beat so that it is taken in cycle last_at
+  bit last_waiting [2];
+  int last_at [2];
+
   task automatic put_beat(input int s, input logic [127:0] data, input logic last, input int gap);
     int count_before;
     while (gap > 0 && rand_range(rng_stream[s], 100) < gap) @(negedge clk);
+    if (short_gaps[s]) repeat (1 + rand_range(rng_stream[s], 3)) @(negedge clk);
     in_valid[s] = 1'b1;
     in_data[s] = data;
     in_last[s] = last;
@@ -790,10 +799,11 @@ module pag_tb;
       crc = crc_update128(32'hFFFFFFFF, header);
       sent = header;
       if (error == ERR_HEADER_BIT && sector == error_sector) sent[error_beat] = ~sent[error_beat];
-      if (!(header_taken && sector == 0)) put_beat(s, sent, 1'b0, gap);
+      cut = error == ERR_HEADER_LAST && sector == error_sector;
+      if (!(header_taken && sector == 0)) put_beat(s, sent, cut, gap);
       if (stream_abort[s]) return;
       if (sector == 0) rec_first[record] = accept_cycle[s];
-      cut = 0;
+      if (cut) continue;
       for (int beat = 0; beat < 256; beat++) begin
         data = data_beat(tag, sector, beat, variant);
         crc = crc_update128(crc, data);
@@ -811,10 +821,28 @@ module pag_tb;
       if (stream_abort[s]) return;
       if (cut) continue;
       if (error == ERR_TRAILER_CRC && sector == error_sector) crc = ~crc;
-      if (sector == sectors - 1 && (flags & FLAG_SYNC_LAST) != 0) begin
+      if (error == ERR_TRAILER_NO_LAST && sector == error_sector) begin
+        // The sector runs on to the next beat with last
+        put_beat(s, {~data[127:32], crc}, 1'b0, gap);
+        if (stream_abort[s]) return;
+        put_beat(s, {data[127:32], ~crc}, 1'b1, gap);
+      end else if (sector == sectors - 1 && (flags & FLAG_SYNC_LAST) != 0) begin
         sync_last_count[s]++;
         sync_point_limited(s, 1000000 + sync_last_count[s], 3000);
         put_beat(s, {~data[127:32], crc}, 1'b1, 0);
+      end else if (sector == sectors - 1 && (flags & FLAG_TIMED_LAST) != 0) begin
+        bit gaps_were;
+        gaps_were = short_gaps[s];
+        short_gaps[s] = 0;
+        last_at[s] = 0;
+        last_waiting[s] = 1;
+        while (last_at[s] == 0 || cyc < last_at[s] - 1) @(negedge clk);
+        last_waiting[s] = 0;
+        put_beat(s, {~data[127:32], crc}, 1'b1, 0);
+        short_gaps[s] = gaps_were;
+        if (accept_cycle[s] != last_at[s])
+          fail($sformatf("stream %0d: timed last beat taken at cycle %0d, planned %0d", s,
+                         accept_cycle[s], last_at[s]));
       end else begin
         put_beat(s, {~data[127:32], crc}, 1'b1, gap);
       end
@@ -1422,6 +1450,93 @@ module pag_tb;
     end
   endtask
 
+  // A core reset with every die's entry valid, plane-pages staged on every
+  // channel, the status queue full and both streams inside a packet. After
+  // release a configuration is applied at once, which needs an empty tracker
+  // and no slot owned, and every die takes a new unit.
+  task automatic reset_loaded();
+    bench_config('hFFFF, 4, 2, ST_CONFIG_APPLIED);
+    wait_idle(8);
+    fork
+      for (int d = 0; d < 8; d++) begin
+        int record;
+        bench_page(0, d, 0, 0, 0, 'h0F00 + d, 1, 0, 2, 1, 0, record);
+      end
+      for (int d = 8; d < 16; d++) begin
+        int record;
+        bench_page(1, d, 0, 0, 0, 'h0F00 + d, 1, 0, 2, 1, 0, record);
+      end
+    join
+    wait_idle(8);
+    st_ready_mode = READY_LOW;
+    for (int c = 0; c < 4; c++) ch_ready_mode[c] = READY_LOW;
+    for (int s = 0; s < 2; s++) begin
+      fork
+        automatic int stream = s;
+        begin
+          int record;
+          driver_busy[stream] = 1;
+          for (int i = 0; i < 4 && !stream_abort[stream]; i++)
+            bench_page(stream, 8 * stream + 4 * (i % 2) + i / 2, 1, 0, 0,
+                       'h0F00 + 8 * stream + 4 * (i % 2) + i / 2, 1, 1, 2, 1, 0, record);
+          for (int i = 0; i < 5 && !stream_abort[stream]; i++) begin
+            record = new_record();
+            expect_report(stream, status_word(ST_FORMAT_ERROR, stream, 0, 0, 0, 0, 0, 0, 0), '1,
+                          record, 0);
+            send_raw(stream, {4'd3, 28'd0, 32'(record), 64'd0}, 2, record);
+          end
+          if (!stream_abort[stream])
+            bench_page(stream, 8 * stream + 2, 1, 0, 0, 'h0F00 + 8 * stream + 2, 1, 1, 2, 1, 0,
+                       record);
+          driver_busy[stream] = 0;
+        end
+      join_none
+    end
+    repeat (3000) @(negedge clk);
+    abort_streams();
+    core_reset(8);
+    wait_core_out_of_reset();
+    st_ready_mode = READY_HIGH;
+    for (int c = 0; c < 4; c++) ch_ready_mode[c] = READY_HIGH;
+    bench_config('hFFFF, 4, 1, ST_CONFIG_APPLIED);
+    for (int d = 0; d < 8; d++) begin
+      fork
+        traffic(0, d, 1, 1, 1, 1, 'h0F40 + d);
+        traffic(1, d + 8, 1, 1, 1, 1, 'h0F48 + d);
+      join
+    end
+    wait_idle(8);
+  endtask
+
+  // Scan shift on an idle block, then both resets. Nothing is judged until
+  // the core reset has acted, since shifting scrambles the state.
+  task automatic scan_episode();
+    logic [63:0] result;
+    wait_idle(8);
+    @(negedge clk);
+    check_enable = 0;
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    repeat (300) @(negedge clk);
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    @(negedge clk);
+    fork
+      core_reset(8);
+      test_reset(4);
+    join
+    wait_core_out_of_reset();
+    bench_config('hFFFF, 4, 2, ST_CONFIG_APPLIED);
+    fork
+      traffic(0, 4, 1, 1, 2, 2, 'h0F60);
+      traffic(1, 13, 1, 1, 2, 2, 'h0F61);
+    join
+    wait_idle(8);
+    bist_start(26'h3000000);
+    bist_wait_done(8, result);
+    bist_check_pass(result, "BIST after scan shift and both resets");
+  endtask
+
   task automatic test_resets();
     int record;
     logic [127:0] control;
@@ -1560,6 +1675,9 @@ module pag_tb;
     bist_start(26'h3000000);
     bist_wait_done(8, result);
     bist_check_pass(result, "BIST after the trst_n sweep");
+
+    reset_loaded();
+    scan_episode();
   endtask
 
   task automatic test_bist();
@@ -1844,6 +1962,150 @@ module pag_tb;
     bench_page_as(1, 0, 1, 0, 0, 'h070, 1, 1, 2, 1, 0, b[1], ERR_NONE, 0);
     expect_completion(1, 0, 0, 'h070, bench_tag(b[0], 1));
     wait_idle(8);
+
+    test_handover_sweep();
+    test_completion_sweep(-7, 3);
+  endtask
+
+  // Die hand-over in both directions, with the next unit's first header taken
+  // from four cycles before to four cycles after the last beat of the die's
+  // open unit on the other stream. The lookup must wait until that last
+  // plane-page is committed, so both units go through in every case. The
+  // host sends with valid gaps of 1 to 3 cycles.
+  task automatic test_handover_sweep();
+    int seen [2][int];
+    bench_config('hFFFF, 4, 2, ST_CONFIG_APPLIED);
+    wait_idle(8);
+    short_gaps[0] = 1;
+    for (int n = 0; n < 18; n++) begin
+      int first;
+      int second;
+      int k;
+      int die;
+      int wl_a;
+      int wl_b;
+      int a [2];
+      int b [2];
+      logic [127:0] header;
+      logic [127:0] control;
+      first = n % 2 == 0 ? 1 : 0;
+      second = 1 - first;
+      k = n / 2 - 4;
+      die = (5 * n + 3) % 16;
+      wl_a = 'h0D00 + 2 * n;
+      wl_b = wl_a + 1;
+      for (int i = 0; i < 2; i++) begin
+        a[i] = new_record();
+        b[i] = new_record();
+      end
+      for (int i = 0; i < 2; i++)
+        expect_page(die, i, 0, 0, wl_a, bench_tag(a[i], first), 1, VARIANT_NORMAL, a[i], i, 2);
+      for (int i = 0; i < 2; i++)
+        expect_page(die, i, 0, 0, wl_b, bench_tag(b[i], second), 1, VARIANT_NORMAL, b[i], i, 2);
+      expect_completion(first, die, 0, wl_a, bench_tag(a[0], first));
+      expect_completion(second, die, 0, wl_b, bench_tag(b[0], second));
+      fork
+        begin
+          bench_page_as(first, die, 0, 0, 0, wl_a, 1, 0, 2, 0, 0, a[0], ERR_NONE, 0);
+          control = '0;
+          control[119:112] = 8'd1;
+          control[55:40] = 16'(a[1]);
+          control[39:32] = 8'(FLAG_TIMED_LAST);
+          send_page(first, sector_header(die, 1, 0, 0, wl_a, bench_tag(a[1], first), 0), control,
+                    0);
+        end
+        begin
+          logic [127:0] control_b;
+          bit gaps_were;
+          int target;
+          header = sector_header(die, 0, 0, 0, wl_b, bench_tag(b[0], second), 0);
+          control_b = '0;
+          control_b[119:112] = 8'd1;
+          control_b[55:40] = 16'(b[0]);
+          while (!last_waiting[first]) @(negedge clk);
+          last_at[first] = cyc + 6;
+          target = last_at[first] + k;
+          while (cyc < target - 1) @(negedge clk);
+          gaps_were = short_gaps[second];
+          short_gaps[second] = 0;
+          put_beat(second, header, 1'b0, 0);
+          short_gaps[second] = gaps_were;
+          send_page(second, header, control_b, 1);
+          bench_page_as(second, die, 1, 0, 0, wl_b, 1, 1, 2, 0, 0, b[1], ERR_NONE, 0);
+        end
+      join
+      if (rec_first[b[0]] - rec_last[a[1]] != k)
+        fail($sformatf("hand-over to stream %0d: header taken %0d cycles from the last beat, planned %0d",
+                       second, rec_first[b[0]] - rec_last[a[1]], k));
+      seen[second][rec_first[b[0]] - rec_last[a[1]]] = 1;
+    end
+    wait_idle(8);
+    short_gaps[0] = 0;
+    for (int s = 0; s < 2; s++)
+      for (int k = -4; k <= 4; k++)
+        if (!seen[s].exists(k))
+          fail($sformatf("hand-over to stream %0d never met the last beat at offset %0d", s, k));
+  endtask
+
+  // A unit's first commit, which allocates the die's second entry and writes
+  // its descriptor, against the completion of the die's previous unit, which
+  // reads its own, in every relative cycle. The previous unit's last beat is
+  // held at channel 2 and released a chosen number of cycles from the new
+  // unit's last intake beat. The new unit's second plane-page then checks the
+  // entry's next index, and both completion reports their descriptors.
+  task automatic test_completion_sweep(input int from, input int to);
+    int die;
+    die = 10;
+    ch_ready_mode[2] = READY_HOLD_LAST;
+    ch_release[2] = 0;
+    for (int offset = from; offset <= to; offset++) begin
+      int a [2];
+      int b [2];
+      int wl_a;
+      int wl_b;
+      wl_a = 'h0E00 + 2 * (offset - from);
+      wl_b = wl_a + 1;
+      for (int i = 0; i < 2; i++) begin
+        a[i] = new_record();
+        b[i] = new_record();
+      end
+      for (int i = 0; i < 2; i++)
+        expect_page(die, i, 0, 0, wl_a, bench_tag(a[i], 1), 1, VARIANT_NORMAL, a[i], i, 2);
+      for (int i = 0; i < 2; i++)
+        expect_page(die, i, 0, 0, wl_b, bench_tag(b[i], 0), 1, VARIANT_NORMAL, b[i], i, 2);
+      expect_completion(1, die, 0, wl_a, bench_tag(a[0], 1));
+      expect_completion(0, die, 0, wl_b, bench_tag(b[0], 0));
+      fork
+        begin
+          bench_page_as(1, die, 0, 0, 0, wl_a, 1, 0, 2, 0, 0, a[0], ERR_NONE, 0);
+          bench_page_as(1, die, 1, 0, 0, wl_a, 1, 1, 2, 0, 0, a[1], ERR_NONE, 0);
+        end
+        begin
+          logic [127:0] control;
+          while (!rec_done[a[1]]) @(negedge clk);
+          control = '0;
+          control[119:112] = 8'd1;
+          control[55:40] = 16'(b[0]);
+          control[39:32] = 8'(FLAG_TIMED_LAST);
+          send_page(0, sector_header(die, 0, 0, 0, wl_b, bench_tag(b[0], 0), 0), control, 0);
+          bench_page_as(0, die, 1, 0, 0, wl_b, 1, 1, 2, 0, 0, b[1], ERR_NONE, 0);
+        end
+        begin
+          while (!(ch_active[2] && ch_page_now[2].record == a[1])) @(negedge clk);
+          ch_release[2] = 1 << 30;
+          while (!(last_waiting[0] && ch_beat[2] == 1023)) @(negedge clk);
+          last_at[0] = cyc + 16;
+          ch_release[2] = last_at[0] + offset;
+          while (ch_active[2] && ch_page_now[2].record == a[1]) @(negedge clk);
+          if (ch_done_cycle[2] != last_at[0] + offset)
+            fail($sformatf("completion sweep: last beat taken at %0d, planned %0d",
+                           ch_done_cycle[2], last_at[0] + offset));
+          ch_release[2] = 0;
+        end
+      join
+      wait_idle(4);
+    end
+    ch_ready_mode[2] = READY_HIGH;
   endtask
 
   task automatic test_bist_fault();
@@ -1905,6 +2167,9 @@ module pag_tb;
       stream_abort[s] = 0;
       sync_wanted[s] = 0;
       sync_last_count[s] = 0;
+      short_gaps[s] = 0;
+      last_waiting[s] = 0;
+      last_at[s] = 0;
     end
     sync_go = 0;
     cyc = 0;

@@ -21,6 +21,8 @@ package pag_tb_pkg;
   localparam int ERR_TRAILER_CRC = 3;
   localparam int ERR_EARLY_LAST = 4;
   localparam int ERR_SECTOR_NUMBER = 5;
+  localparam int ERR_HEADER_LAST = 6;
+  localparam int ERR_TRAILER_NO_LAST = 7;
 
   // Ready modes
   localparam int READY_HIGH = 0;
@@ -34,6 +36,7 @@ package pag_tb_pkg;
 
   localparam int FLAG_SYNC_LAST = 1;
   localparam int FLAG_TAKEN_AFTER_MARK = 2;
+  localparam int FLAG_TIMED_LAST = 4;
 
   // Status codes
   localparam int ST_UNIT_COMPLETE = 1;
