@@ -28,3 +28,5 @@ synth: $(FLOW_BUILD)/synth/pag.v
 
 # Four-state simulation of a file list with the simulator: $(SIM_RUN) FILELIST TOP [ARGS]
 SIM_RUN ?= sh tools/sim_run.sh
+
+include tools/equiv.mk
