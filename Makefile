@@ -28,14 +28,18 @@ early: $(FLOW_BUILD)/3_place.def
 
 $(FLOW_BUILD)/3_place.def: $(FLOW_BUILD)/3_place.odb
 
-# What CI runs on every landing: the RTL checks, the flow at full size as far
-# as it goes, the early sign-off and the floorplan check
+# What CI runs on every landing: the RTL checks with coverage and mutants, the
+# flow at full size through placement, the early sign-off, the equivalence of
+# the placed netlist with the RTL and the floorplan check. The back end runs in
+# make signoff, which takes longer than CI may.
 # A step that fails stops CI unless signoff/pending lists it as open, under
 # the key flow:STEP.
 ci:
 	sh scripts/ci_step.sh function $(MAKE) function
 	sh scripts/ci_step.sh place $(MAKE) place
 	sh scripts/ci_step.sh early $(MAKE) early
+	sh scripts/ci_step.sh equiv $(MAKE) equiv
+	sh scripts/ci_step.sh test_equiv $(MAKE) test-equiv
 	sh scripts/ci_step.sh check_floorplan $(MAKE) check-floorplan
 	sh scripts/ci_step.sh test_check_floorplan $(MAKE) test-check-floorplan
 	@echo "CI: every step passed or is listed as open"
