@@ -36,12 +36,12 @@ The plan was reviewed before design work against the requirements by reviewers w
      - A core reset in mid-traffic: gated entry groups get no clock edge, so stale valid bits survive, and after power-up gated flops stay unknown.
      - serious
      - Every clock gate's enable includes the synchronized reset and BIST activity.
-     - ``test=resets`` (reset in mid-traffic from a random start); four-state run with no unknown control output after reset
+     - ``test=resets`` (reset in mid-traffic from a random start); four-state run of the final netlist with no unknown control output after reset (``make xprop``, own checks of ``make signoff``)
    * - DR-6
      - A BIST start during traffic overwrites staged banks while channels drain them with a valid regenerated CRC; a core reset alone restarts BIST mid-traffic; polling drops the request early.
      - serious
      - BIST starts only on an idle block, on a rising edge of the synchronized request seen after the core's reset. Readies and channel valids are low while BIST owns the banks. Control is taken only at Update-DR with start set and no run active; done is sticky.
-     - ``test=bist`` (start in mid-traffic refused, core reset during a run, polling during a run, pass read through the TAP); BIST run of the bench on the final netlist
+     - ``test=bist`` (start in mid-traffic refused, core reset during a run, polling during a run, pass read through the TAP); the same run on the final netlist in the sign-off's gate-level simulation
    * - DR-7
      - An 8 KB page size leaves a slot waiting for a sector that never comes, or sends half stale beats.
      - serious
@@ -56,12 +56,12 @@ The plan was reviewed before design work against the requirements by reviewers w
      - M8 parallel to the rails and M9 straps only under the bumps leave whole channels unfed, with 3% to 13% rail drop at the virus current.
      - serious
      - M9 straps of both nets at 20 um or less over every cell area, M8 collectors under the bump rows, via stacks at every same-net rail crossing, bumps as pad-sized pins on M9.
-     - sign-off grid and ir checks on the virus run; the drop estimate in the plan
+     - sign-off grid and ir checks on the virus run and on the sustained workload (``make signoff``); the drop estimate in the plan and runs estimates-1 (grid-1)
    * - DR-10
      - Pin channels of 12 um get no taps, and must also hold 7,000 to 17,000 hold cells on the macro inputs.
      - serious
      - Channels of 14 to 15 um with no row halo on the channel side; hold cells in the cell estimate; outline sized from the first synthesis.
-     - early sign-off tap rule on the placed DEF; floorplan check in CI; cell counts at synthesis and after hold repair
+     - early sign-off tap rule on the placed DEF (run early-1, in CI); floorplan check in CI; cell counts at synthesis and after hold repair (runs cts-3 and route-3)
    * - DR-11
      - A full routing blockage over the keep-out cuts the M8 and M9 mesh next to the worst-drop corner.
      - minor
@@ -71,12 +71,12 @@ The plan was reviewed before design work against the requirements by reviewers w
      - Port budgets counted from the mean clock arrival leave about 320 ps west and 250 ps east inside the block, not 370 and 300.
      - minor
      - Figures corrected; each chN_ready gets a short fan-out tree.
-     - port paths at the slow corner after the clock tree
+     - port paths at the slow corner after the clock tree (runs cts-3, route-3: the chN_ready paths are the block's worst, see the README)
    * - DR-13
      - The tracker's longest path (key, compare, table-wide miss, allocation) is about 620 ps in LVT at 64 entries.
      - minor
      - Entries grouped by die; hit, miss and allocation stay within the group; SLVT goes to this loop first.
-     - placed timing at the slow corner at the chosen TRACKER_ENTRIES
+     - placed timing at the slow corner at 80 entries (run place-3, +15.1 ps; no tracker path among the worst after the clock tree)
    * - DR-14
      - Case analysis on the BIST select hides its switching and its fan-out to about 3,450 muxes.
      - minor

@@ -285,7 +285,7 @@ Where requests meet
    * - case
      - outcome
    * - both intakes commit to one die in one cycle
-     - the host's commit is applied, the read-back's plane-page is an order error
+     - cannot occur, since the die hand-over hold keeps one intake's lookup waiting while the other holds a plane-page of that die; the tracker would still apply the host's commit and make the read-back's plane-page an order error
    * - both streams open one tag, in one cycle or apart
      - both lookups may pass, the first commit allocates, the other plane-page is an order error
    * - a commit and a completion to one entry in one cycle

@@ -56,6 +56,167 @@ Units
      - ``clock_gate``, ``sync_2ff``, ``reset_sync``, ``sram_sp_*``
      - the only modules that name kit cells or macros
 
+Cell count and sizing
+---------------------
+
+We count standard cells at three points: a synthesis that keeps every unit's borders (run synth-hier-1), the flow's own synthesis, which optimises across the borders and then groups the cells by unit, and the placed design. The last two are from run place-2. Macros and the 11,532 tap and end cells of the placed design are not counted. All three are at TRACKER_ENTRIES = 64.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - copies
+     - borders kept (synth-hier-1)
+     - flow synthesis (place-2)
+     - placed (place-2)
+   * - intake
+     - 2
+     - 4,983
+     - 3,877
+     - 3,769
+   * - write crossbar
+     - 1
+     - 5,017
+     - 1,735
+     - 1,732
+   * - staging banks
+     - 24
+     - 19,196
+     - 17,215
+     - 17,170
+   * - read crossbar
+     - 1
+     - 5,763
+     - 5,447
+     - 5,403
+   * - word-line tracker
+     - 1
+     - 17,749
+     - 17,427
+     - 17,436
+   * - descriptors
+     - 1
+     - 1,840
+     - 1,569
+     - 1,564
+   * - slot manager
+     - 1
+     - 191
+     - 141
+     - 141
+   * - program sequencer
+     - 1
+     - 3,549
+     - 3,098
+     - 3,085
+   * - channel ports
+     - 4
+     - 10,545
+     - 7,917
+     - 7,477
+   * - configuration and status
+     - 1
+     - 3,638
+     - 2,854
+     - 2,881
+   * - BIST controller
+     - 1
+     - 770
+     - 661
+     - 655
+   * - BIST test data register
+     - 1
+     - 405
+     - 414
+     - 414
+   * - top level and reset synchronizers
+     -
+     - 162
+     - 2,754
+     - 2,563
+   * - buffers and logic added by placement repair
+     -
+     -
+     -
+     - 10,424
+   * - total
+     -
+     - 73,808
+     - 65,109
+     - 74,714
+
+One bank with its wrapper is 800 cells with borders kept and 717 in the flow, a channel port 2,636 and 1,979. Optimising across the borders saves 8,700 cells (12%). The write crossbar, the channel ports and the banks lose 3,300, 2,600 and 2,000 cells, and about 2,600 cells of shared logic land at the top level. Placement repair adds 0.15 cells for every synthesized cell, almost all of them buffers.
+
+The tracker grows by about 3,600 cells and 624 registers (39 bits an entry) for every 16 entries. We synthesized the block at every accepted size with the flow's settings (run synth-sweep-1) and project the placed count with place-2's ratio of 1.1475.
+
+.. list-table::
+   :header-rows: 1
+
+   * - TRACKER_ENTRIES
+     - tracker (synthesis)
+     - registers
+     - block (synthesis)
+     - block placed
+   * - 16
+     - 5,792
+     - 16,848
+     - 52,962
+     - 60,800 (projected)
+   * - 32
+     - 10,488
+     - 17,472
+     - 58,418
+     - 67,000 (projected)
+   * - 48
+     - 14,022
+     - 18,096
+     - 61,922
+     - 71,100 (projected)
+   * - 64
+     - 17,427
+     - 18,720
+     - 65,109
+     - 74,714 (place-2)
+   * - 80
+     - 21,232
+     - 19,344
+     - 69,070
+     - 79,300 (projected)
+
+The clock tree and hold repair come after placement, and we estimate them. The tree needs about one buffer for 20 sinks. At 64 entries it has 18,835 sinks (18,720 flops, 89 clock gates and 26 macro clock pins), which gives about 950 buffers. For hold we timed the placed design at the fast corner with ideal clocks and the 8 ps hold uncertainty (run hold-est-1). There, 2,537 of the 3,458 macro inputs fail, by up to 7.3 ps, and 3,369 lie within 40 ps. Once the tree stands, the macros' clock pins hang on the register tree and may be clocked some tens of ps away from their pin registers. We therefore count one delay cell on every macro input (the largest hold cell gives 34 to 41 ps at the fast corner). Only 17 register endpoints fail with ideal clocks, all of them scan inputs, but 5,200 scan inputs lie within 25 ps, and the tree's local skew will push some of them under. We allow 2,000 cells for those, which brings hold repair to about 5,500 cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - TRACKER_ENTRIES
+     - placed
+     - clock tree
+     - hold cells
+     - total
+     - from 85,000
+   * - 48
+     - 71,100
+     - 910
+     - 5,400
+     - 77,400
+     - -7,600
+   * - 64
+     - 74,714
+     - 950
+     - 5,500
+     - 81,200
+     - -3,800
+   * - 80
+     - 79,300
+     - 970
+     - 5,600
+     - 85,900
+     - +900
+
+TRACKER_ENTRIES is therefore 80, five entries for each die. The decision turns on the tree and the hold cells together. A size of 64 would come nearest only if they added more than 8,000 cells, and 48 only if they added more than 12,100. At 80 the tracker's loop compares five entries of a die group in place of four, and the placed timing at the slow corner must be checked at that size. At 80 the block is still far below the 110,000 synthesized cells above which the tracker would have to shrink.
+
+The first full pass at 80 entries measured more than this estimate (runs place-3, cts-3 and route-3): 70,210 synthesized cells, 78,862 after placement, 84,996 after the clock tree and its hold repair (949 tree buffers, 4,934 hold buffers) and 88,318 after repair at global route, 3.9% over 85,000. The estimate left out the 3,300 cells that repair adds at global route. The 64-entry netlist had 80,970 cells after its clock tree, so with the same growth it would have ended near 84,300, nearer to 85,000. The choice of 80 stands for this pass, since at 64 a die's four entries can fill and the interface's wait for a free entry then has an open question (see the README's known weaknesses); it is to be settled again with the routed counts of both sizes.
+
 Memories
 --------
 
@@ -76,6 +237,184 @@ Memories
      - 16.72 x 21.6
 
 Both macros have a typical view only (218 ps clock to output, 50 ps setup and hold), which also stands at the fast corner; timing carries a 10% derate on them. Every macro input and output is registered next to the macro. The kit's simulation model of the 256x128 macro ORs writes and the 128x64 one is empty, so the project's own models are in ``tb/models``. Timing figures that involve the macros rest on these typical-only views and are estimates.
+
+Floorplan
+---------
+
+The core is sized from the synthesized netlist at 58% utilization and a 3:2 aspect. In place-2 the standard cells take 10,175 um2 and the macros 34,430 um2 (24 x 1,404.5 and 2 x 361.2). The core must then hold 76,905 um2, which at 3:2 is 339.6 x 226.4 um. The width is rounded to whole sites of 0.054 um. The height is rounded to whole groups of eight rows (2.16 um), because a bank flush with the north edge then has its pins on the M4 tracks. A margin of 2.16 um on every side gives the die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - core
+     - 339.66 x 226.80 um, 77,035 um2
+   * - die
+     - 343.98 x 231.12 um
+   * - utilization at the floorplan
+     - 57.9%
+   * - utilization after detailed placement
+     - 61.1%
+
+The figures are those of place-2. At 80 tracker entries the cells grow by about 510 um2 (run synth-sweep-1), and the core by about 880 um2 (1.1%).
+
+The 24 banks stand in two rows of six mirrored pairs, the north row flush with the north core edge and the south row with the south edge. In each pair the west macro is mirrored (MY), so both pin edges face the pair's shared channel, and neighbouring pairs abut back to back. A pair is 2 x 16.72 + 14.58 = 48.02 um wide, and a row of six is 288.12 um long. The north row is centred and leaves a strip of 25.8 um at each end. The south row must end west of the keep-out. It starts 13.66 um from the west core edge and ends at x = 303.94 um, just short of the keep-out's edge at 303.98 um. The south-west strip is too narrow for tapped rows and has none. The two descriptor macros are a mirrored pair with the same channel, at the top of the central band under the fourth north pair, between the tracker and the sequencer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macros
+     - x (um)
+     - y (um)
+   * - banks 0 to 11 (north row)
+     - 27.92 to 316.04
+     - 144.96 to 228.96
+   * - banks 12 to 23 (south row)
+     - 15.82 to 303.94
+     - 2.16 to 86.16
+   * - descriptors (``u_ram_hi`` MY, ``u_ram_lo`` R0)
+     - 171.98 to 220.00
+     - 123.36 to 144.96
+
+A channel is 270 sites (14.58 um) wide. This is about the narrowest channel whose rows still get tap cells, since ASAP7 rows under 14 um beside a macro get none. No halo is kept on the channel side. Each channel holds the pin registers, BIST muxes and comparators of its two banks, and later one or two hold cells on each of their 276 macro inputs, which take 30 to 60 um2 of its 1,225 um2. In place-2 the north channels are 25% filled. The south ones are 43% filled, because the placer also put most of the read crossbar and half of the channel-port logic there.
+
+The central band between the rows is 58.8 um high (y = 86.16 to 144.96 um) and spans the core. It holds the tracker, the sequencer, the configuration unit, the slot manager, both intakes and the other half of the channel-port logic. In place-2 it holds 46,000 of the 74,714 cells at 37% of its area. The clock pin is in the middle of the north edge, above the tree's root in the band.
+
+The keep-out is 40 x 40 um in the south-east corner of the die (x = 303.98 to 343.98 um, y = 0 to 40 um). It is a placement blockage and an obstruction on M1 to M7, the rows beneath it end at its west edge so that no tap falls inside, and no bump is placed over it. The M8 and M9 straps cross it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - pins
+     - layers
+     - span
+   * - west
+     - ``hw_*``, ``rb_*``, ``st_*``
+     - 328
+     - M4 (195), M6 (133)
+     - the central band, y = 86.16 to 144.96 um
+   * - east
+     - ``ch0_*`` to ``ch3_*``
+     - 396
+     - M4 (226), M6 (170)
+     - y = 44.0 to 164.96 um, from above the keep-out to 20 um above the band
+   * - north
+     - clk, rst_n, tck, trst_n, ``tap_*``, scan_en, test_mode, ``scan_in`` and ``scan_out``
+     - 108
+     - M5
+     - the whole edge, each chain's pair 1 um apart every 7.08 um in chain order, clk at x = 171.99 um
+   * - south
+     - none
+     -
+     -
+     -
+
+Power grid
+----------
+
+Power runs on M8 and M9 and reaches the cells through the M1 and M2 rails. The grid below is the one of place-2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - shapes
+     - width (um)
+     - pitch (um)
+   * - M1, M2
+     - rails on every row edge
+     - 0.018
+     - 0.27, a net every 0.54
+   * - M2 to M9
+     - a stack of two cut columns at every crossing of a rail with an M9 strap of its net
+     -
+     - 10 along a rail
+   * - M8
+     - collectors under each bump row, eight a net, midway between rails, VDD below the row's centre and VSS above, stopping short of the macros
+     - 0.12
+     - 0.27 apart, a bump row every 50
+   * - M9
+     - vertical straps, VDD and VSS in turn, over cells and macros
+     - 1.6
+     - 5, a net every 10
+   * - M9
+     - one pad a bump, drawn on the two straps of its own net under it
+     - 17 x 17
+     -
+   * - M4 to M9
+     - stacks from the straps onto each macro's M4 supply pins
+     -
+     -
+
+The bumps lie on a 50 um grid centred on the die, seven columns by five rows, with VDD and VSS alternating in both directions. The one over the keep-out is left out, which leaves 17 VDD and 17 VSS bumps. Each bump centre lies midway between a VDD and a VSS strap. Bumps of one net are therefore 100 um apart along a row or a column and 70.7 um apart on the diagonal. The straps repeat every 10 um for each net, finer than the 20 um that the rails alone need, because every channel (14.58 um) and every macro (16.72 um) must lie under straps of both nets.
+
+Drop estimate
+~~~~~~~~~~~~~
+
+Sign-off holds the static drop at 1.0 times the virus power to 2.4% of the typical corner's 0.7 V, which is 16.8 mV on each rail. What follows is an estimate, since no virus activity exists yet and the tree is not built. We took the power from the placed design without vectors (run power-est-1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - power
+     - basis
+   * - standard cells
+     - 210 mW
+     - place-2 at the typical corner, wires from placement, every input toggling each cycle and the activity carried through the logic
+   * - clock tree
+     - about 10 mW
+     - an allowance for about 950 buffers and their wires
+   * - macros
+     - 39.4 mW
+     - 24 x 1.6 mW and 2 x 0.5 mW, one access a cycle
+   * - total
+     - about 260 mW
+     - 370 mA on each rail, 22 mA a bump
+
+The cell figure errs high. In the virus only six of the 24 banks are written or read in a cycle, and the others' registers are gated. With the analysis' default input activity of 0.1 the cells take 156 mW. Averaged over the core the current is 4.8 uA/um2. Locally it is 9.2 uA/um2 in the central band, 10.8 in the south channels, 6.1 in the north channels and 1.6 over the macros.
+
+The platform's extraction rules give M8 8.45 and M9 8.89 ohm/um at 0.04 um width, which is 0.34 and 0.36 ohm a square (sign-off reads M9 at about 0.4). A 1.6 um strap is then 0.22 ohm/um and a bundle of eight collectors 0.35 ohm/um. The rails are 70 ohm/um on M1 and 46 on M2, 28 in parallel, and a two-cut stack from M2 to M9 is about 40 ohm.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - case
+     - drop
+   * - rails and stacks
+     - stacks 10 um apart along a rail, 9.2 uA/um2
+     - 1.7 + 2.0 = 3.7 mV (0.5%)
+   * - mesh between bumps
+     - an even sheet at 4.8 uA/um2, each bump feeding a disc of 5,000 um2 from a pad of 8.5 um radius, M9 at 2.25 ohm a square along the straps, collectors and rails at 8.1 across them
+     - 17 mV (2.5%)
+   * - channel strap fed from the band
+     - a north channel, 7.5 mA on its one strap of the net, fed 29 um below the row and drawn along 84 um
+     - 120 mV (17%)
+   * - analysis of the placed grid (power-est-1)
+     - worst on VDD and VSS
+     - 233 and 307 mV (33% and 44%)
+   * - same, rails and stacks made ideal
+     - worst on VDD and VSS
+     - 120 and 168 mV
+   * - same, M8 and M9 made ideal
+     - mean and worst
+     - 4 mV mean, 51 to 75 mV worst
+
+For the even sheet we use the drop of a disc of radius R fed at its centre through a pad of radius r, with a sink of J per unit area on a sheet of R\ :sub:`s` ohm a square:
+
+.. math::
+
+   \Delta V = \frac{J R_s}{2} \left( R^2 \ln\frac{R}{r} - \frac{R^2 - r^2}{2} \right)
+
+With the sheet taken as the geometric mean of its two directions (4.3 ohm a square) this gives 17 mV. The even sheet is the best this grid can do, since the band and the south channels draw twice the average, and it misses the limit even before the rails' 0.5% is added.
+
+The bank rows are far worse. The collectors stop at the macros, so an M9 strap over a channel that has no pad of its own net is fed only from the central band's collector, through up to 113 um of M9. The analysis of the placed grid agrees. Its worst drops lie in the channels of both rows, and they stay above 100 mV with the rails made ideal. The few spots where the rails and stacks alone reach 51 to 75 mV (near x = 287, y = 84 um and x = 78, y = 111 um) have not been traced yet. Note that the placed database leaves the scan flops unconnected to the rails until the last stage connects them, so the analysis connected them first.
+
+The grid therefore has to change before the clock tree is built on it. By this estimate it needs M8 of both nets across the bank rows, tied to every strap it crosses, so that no strap over a channel is fed from further than about 25 um. M8 can pass over the macros, which block only M1 to M4. It also needs about 3 to 4 um of M8 for each net in every 50 um of height, against the 0.96 um of today's collectors, to bring the even sheet under 1.9%. Over the cell rows M8 can only be narrow straps between the rails, and most of that metal must lie over the macros. Straps of 3.2 um on M9 would halve the M8 needed. The revised grid is to be checked with the same feed points by analysis of the placed design.
 
 Clocks, resets and modes
 ------------------------
@@ -132,3 +471,10 @@ Test
 ----
 
 Full scan: every flop but the two stages of each reset synchronizer is on a chain. Chains are stitched by location after global placement, one clock per chain (chain 47 holds the tck domain), none ending on a synchronizer's first stage, each at most about 600 flops. The memory BIST runs march C- (10N) on all 26 macros at the core clock, four banks at a time and then both descriptor macros, so that BIST power stays below the functional power virus. Its control and results form a 64-bit IEEE 1149.1 test data register on tck.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 1999e13, whose netlist is the one that the first full layout pass (runs route-3 and after) carries. From then on a change to rtl/ needs a reason from a report, a review or a failing test, written in its commit.
+
+The outline follows from the frozen netlist in the same way as the first floorplan. Synthesis gives 10,764 um2 of standard cells and the 26 macros take 34,430 um2, together 45,194 um2. At 58% starting utilization the core must hold 45,194 / 0.58 = 77,921 um2, which at 3:2 is 341.9 x 227.9 um. The width is rounded to whole sites and the height up to whole groups of eight rows, which gives a core of 341.87 x 228.96 um (78,275 um2), and the 2.16 um margin on every side a die of 346.19 x 233.28 um, or 80,760 um2. That die area becomes the limit on die_area_um2 (a goal in the sign-off configuration).
