@@ -23,6 +23,46 @@ foreach mode $modes {
 }
 set_mode func
 
+# Dead tie-offs
+# Synthesis tied each scan output low through a tie cell and a buffer. The
+# stitch moved the port onto its chain's last flop, but the buffer kept driving
+# a net of the port's name, which reads as a second driver of the port. Every
+# buffer, inverter and tie cell that drives nothing is taken out, with its
+# wires, until none is left.
+set block [ord::get_db_block]
+set removed 0
+while 1 {
+  set dead {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^(BUF|INV|HB|TIE)} [[$inst getMaster] getName]]} continue
+    set outputs 0
+    set loads 0
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      incr outputs
+      set net [$iterm getNet]
+      if {$net eq "NULL"} continue
+      incr loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+    }
+    if {$outputs && !$loads} { lappend dead $inst }
+  }
+  if {![llength $dead]} break
+  foreach inst $dead {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] }
+    }
+    odb::dbInst_destroy $inst
+    foreach net $nets { odb::dbNet_destroy $net }
+    incr removed
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} { odb::dbNet_destroy $net }
+}
+puts "finish: $removed dead buffers, inverters and tie cells removed"
+
 # Fillers in every gap of every row
 # Decap cells are left out: placed after routing, their metal can break
 # spacing to the wires around them.

@@ -10,4 +10,9 @@ read_lef $platform/lef/fakeram_256x128.lef
 read_lef $platform/lef/fakeram7_128x64.lef
 read_def $::env(PICTURE_DEF)
 
-save_image -resolution 0.4 $::env(PICTURE_PNG)
+# The via stacks and the M1 to M2 rails would hide the cells and wires
+set options {}
+foreach layer {M1 M2 V1 V2 V3 V4 V5 V6 V7 V8 M8} {
+  lappend options -display_option [list Layers/$layer false]
+}
+save_image -resolution 0.4 {*}$options $::env(PICTURE_PNG)
