@@ -92,3 +92,10 @@ reason = "test reset input, sampled by the two plain flops of the reset synchron
 [[goal]]
 figure = "die_area_um2"
 max = 80761
+
+# The kit's clock gates, as modules of their Liberty function. Sign-off models
+# the gate that the RTL names this way; the final netlist's resized gates are
+# otherwise inlined into the flattened netlist, and in that form the workload
+# lost the bank data in zero-delay simulation of the final netlist.
+[sim]
+models = ["tb/models/clock_gates.v"]
