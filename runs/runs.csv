@@ -1,4 +1,6 @@
 run,commit,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC,cell area um2,cells,note
+signoff-2w,92ce951,power and ir on the sustained workload,,,,,,,,power 174.5 mW (macros 141.5); drop VDD 2.79% VSS 2.86% (limit 2.4)
+signoff-2,92ce951,whole sign-off on final-4 (finish rerun),see record,,,,drc: 6028 V6 spacing markers,,89572,verdict not in when recorded
 final-4,611db1f,6_final and GDS (ECO two rounds),+0.7 (SS func),0,+7.4 (FF),597 tracks at global route (M6),2 router markers (M4 at the descriptor macros' top edge),48568 (with macros),89572,row halo 0.1 um; straps on centres; clock insertion 395.6 ps at SS (over 380); skew 44.5 ps
 cts-4,611db1f,4_cts (clock tree and repair),-42.8,-2138,+5.8,not routed,not routed,48297 (with macros),,tree 363 to 380 ps by the builder (304 to 322 in cts-3); 5373 hold buffers
 route-3,1999e13,5_2_route (detailed route),-0.1 (at global route),-0.07,+8.2 (fast),707 tracks (M6),5075 markers (all on the grid: rails against 10 macros and 68 bump pins off their straps; 2 on signals),48480 (with macros),88318,80 tracker entries; chan_port late-ready rewrite; GRT held back less on M5 to M7
