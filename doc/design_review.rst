@@ -41,7 +41,7 @@ The plan was reviewed before design work against the requirements by reviewers w
      - A BIST start during traffic overwrites staged banks while channels drain them with a valid regenerated CRC; a core reset alone restarts BIST mid-traffic; polling drops the request early.
      - serious
      - BIST starts only on an idle block, on a rising edge of the synchronized request seen after the core's reset. Readies and channel valids are low while BIST owns the banks. Control is taken only at Update-DR with start set and no run active; done is sticky.
-     - ``test=bist`` (start in mid-traffic refused, core reset during a run, polling during a run, pass read through the TAP); the same run on the final netlist in the sign-off's gate-level simulation
+     - ``test=bist`` (start in mid-traffic refused, core reset during a run, polling during a run, pass read through the TAP); the same run on the final netlist in the sign-off's gate-level simulation (passes in run signoff-2)
    * - DR-7
      - An 8 KB page size leaves a slot waiting for a sector that never comes, or sends half stale beats.
      - serious
