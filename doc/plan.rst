@@ -279,7 +279,7 @@ The 24 banks stand in two rows of six mirrored pairs, the north row flush with t
 
 A channel is 270 sites (14.58 um) wide. This is about the narrowest channel whose rows still get tap cells, since ASAP7 rows under 14 um beside a macro get none. No halo is kept on the channel side. Each channel holds the pin registers, BIST muxes and comparators of its two banks, and later one or two hold cells on each of their 276 macro inputs, which take 30 to 60 um2 of its 1,225 um2. In place-2 the north channels are 25% filled. The south ones are 43% filled, because the placer also put most of the read crossbar and half of the channel-port logic there.
 
-The central band between the rows is 58.8 um high (y = 86.16 to 144.96 um) and spans the core. It holds the tracker, the sequencer, the configuration unit, the slot manager, both intakes and the other half of the channel-port logic. In place-2 it holds 46,000 of the 74,714 cells at 37% of its area. The clock pin is in the middle of the north edge, above the tree's root in the band.
+The central band between the rows is 58.8 um high (y = 86.16 to 144.96 um) and spans the core. It holds the tracker, the sequencer, the configuration unit, the slot manager, both intakes and the other half of the channel-port logic. In place-2 it holds 46,000 of the 74,714 cells at 37% of its area. The clock pin is on the north edge over the pin channel of the third north pair, next to the middle, so that the clock comes down the channel to the tree's root in the middle of the band (see the second layout pass below).
 
 The keep-out is 40 x 40 um in the south-east corner of the die (x = 303.98 to 343.98 um, y = 0 to 40 um). It is a placement blockage and an obstruction on M1 to M7, the rows beneath it end at its west edge so that no tap falls inside, and no bump is placed over it. The M8 and M9 straps cross it.
 
@@ -329,17 +329,17 @@ Power runs on M8 and M9 and reaches the cells through the M1 and M2 rails. The g
      - 0.018
      - 0.27, a net every 0.54
    * - M2 to M9
-     - a stack of two cut columns at every crossing of a rail with an M9 strap of its net
+     - a stack of up to four cut columns at every crossing of a rail with an M9 strap of its net, cuts at a pitch of at least 0.078 um (0.098 on V8)
      -
-     - 10 along a rail
+     - 5 along a rail
    * - M8
-     - collectors under each bump row, eight a net, midway between rails, VDD below the row's centre and VSS above, stopping short of the macros
-     - 0.12
-     - 0.27 apart, a bump row every 50
+     - horizontal straps across the whole core, macros included, each centred on a rail of its own net and kept 0.04 um from the other net's stacks, with three rows of cuts to every M9 strap of its net
+     - 0.36
+     - about 2.16 for each net
    * - M9
      - vertical straps, VDD and VSS in turn, over cells and macros
-     - 1.6
-     - 5, a net every 10
+     - 1.4
+     - 2.5, a net every 5
    * - M9
      - one pad a bump, drawn on the two straps of its own net under it
      - 17 x 17
@@ -349,7 +349,7 @@ Power runs on M8 and M9 and reaches the cells through the M1 and M2 rails. The g
      -
      -
 
-The bumps lie on a 50 um grid centred on the die, seven columns by five rows, with VDD and VSS alternating in both directions. The one over the keep-out is left out, which leaves 17 VDD and 17 VSS bumps. Each bump centre lies midway between a VDD and a VSS strap. Bumps of one net are therefore 100 um apart along a row or a column and 70.7 um apart on the diagonal. The straps repeat every 10 um for each net, finer than the 20 um that the rails alone need, because every channel (14.58 um) and every macro (16.72 um) must lie under straps of both nets.
+The bumps lie on a 50 um grid centred on the die, seven columns by five rows, with VDD and VSS alternating in both directions. The one over the keep-out is left out, which leaves 17 VDD and 17 VSS bumps. Each bump centre lies midway between a VDD and a VSS strap. Bumps of one net are therefore 100 um apart along a row or a column and 70.7 um apart on the diagonal. The straps repeat every 5 um for each net. The first layout pass had 1.6 um straps every 10 um for each net, enough to put every channel (14.58 um) and every macro (16.72 um) under straps of both nets, but its drop missed the limit (see the second layout pass below).
 
 Drop estimate
 ~~~~~~~~~~~~~
@@ -478,3 +478,25 @@ RTL freeze
 The RTL is frozen at commit 1999e13, whose netlist is the one that the first full layout pass (runs route-3 and after) carries. From then on a change to rtl/ needs a reason from a report, a review or a failing test, written in its commit.
 
 The outline follows from the frozen netlist in the same way as the first floorplan. Synthesis gives 10,764 um2 of standard cells and the 26 macros take 34,430 um2, together 45,194 um2. At 58% starting utilization the core must hold 45,194 / 0.58 = 77,921 um2, which at 3:2 is 341.9 x 227.9 um. The width is rounded to whole sites and the height up to whole groups of eight rows, which gives a core of 341.87 x 228.96 um (78,275 um2), and the 2.16 um margin on every side a die of 346.19 x 233.28 um, or 80,760 um2. That die area becomes the limit on die_area_um2 (a goal in the sign-off configuration).
+
+Second layout pass
+------------------
+
+The first whole sign-off run (signoff-2, on final-4's layout) and the trials recorded in runs/ call for five layout changes. The RTL stays as frozen.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - what calls for it
+   * - M9 straps of 1.4 um every 2.5 um (a net every 5 um), stacks of up to four cut columns
+     - static drop of 2.83% (VDD) and 2.93% (VSS) on the power virus against 2.4% in signoff-2; in the drop trials this grid halved the vectorless drop and put every rail within 6 um of a stack
+   * - cut pitch of 0.078 um on the grid's stacks
+     - 6,028 V6 spacing markers in signoff-2 (cuts 34 nm apart where 45 nm are wanted); with the pitch, a scratch measurement of the trial grid's cut shapes (run grid-cuts-1) found them at least 46 nm apart on V6; the sign-off's layout rule check decides
+   * - a buffer on every signal port
+     - 236 ports without a buffer in signoff-2's electrical check
+   * - SLVT clock buffers and a 20 ps skew target
+     - insertion of 395.6 ps at SS on final-4 against the 380 ps limit; 336.5 ps in the clock-tree trials
+   * - clock pin over a pair's channel; eight rows between the descriptor macros and the north bank row
+     - the tree builder's 150 um detour over the bank row; the router's two spacing markers where the descriptor macros abutted the banks
+

@@ -35,13 +35,15 @@ export PLATFORM_DIR FLOW_BUILD PLACED_STAGE BACK_THREADS ROUTE_THREADS
 export BACK_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*
 export HOLD_CELLS ?= HB*_ASAP7*
 
-# Clock tree: times in ps, as the libraries have them
-export CTS_ROOT_BUF ?= BUFx16f_ASAP7_75t_L
-export CTS_BUF_LIST ?= BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
-export SRAM_CLOCK_BUF ?= BUFx12f_ASAP7_75t_L
+# Clock tree: times in ps, as the libraries have them. SLVT buffers: with LVT
+# the latest arrival at SS was 413 ps against the 380 ps insertion limit; SLVT
+# with a 20 ps skew target gave 336.5 ps in the clock-tree trials.
+export CTS_ROOT_BUF ?= BUFx16f_ASAP7_75t_SL
+export CTS_BUF_LIST ?= BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+export SRAM_CLOCK_BUF ?= BUFx12f_ASAP7_75t_SL
 export SRAM_CLOCK_DELAY ?= 35
 export SRAM_CLOCK_TRIES ?= 12
-export CTS_MAX_SKEW ?= 30
+export CTS_MAX_SKEW ?= 20
 export CTS_MAX_SINK_SLEW ?= 55
 export CTS_NDR ?= half
 export SETUP_MARGIN ?= 10

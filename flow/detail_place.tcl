@@ -8,6 +8,11 @@ source $platform/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 estimate_parasitics -placement
 
+# Every signal port gets a buffer of its own next to its pin, so that the
+# block's ports see one known cell and the wire to the pin stays short. The
+# clock port already drives the tree's root buffer.
+buffer_ports -inputs -outputs
+
 # Scan enable and the other wide nets get their buffer trees here. Scan enable
 # is held by case analysis in this mode, so its port is buffered explicitly.
 repair_design -case_ports

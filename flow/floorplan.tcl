@@ -133,12 +133,15 @@ foreach inst $banks {
 }
 
 # Descriptor macros: a mirrored pair in the central band, under the fourth
-# north pair, between the tracker and the sequencer
+# north pair, between the tracker and the sequencer. Eight rows between them
+# and the bank row keep the two macros' M4 pins and obstructions apart
+# (abutted, the router left spacing markers at the joint); 2.16 um keeps the
+# pins on the M4 tracks.
 set desc_master [[lindex $descriptors 0] getMaster]
 set desc_w [expr {[$desc_master getWidth] / double($dbu)}]
 set desc_h [expr {[$desc_master getHeight] / double($dbu)}]
 set desc_x [expr {$north_x + 3 * $pair_w}]
-set desc_y [expr {$north_y - $desc_h}]
+set desc_y [expr {$north_y - $desc_h - 8 * $row_h}]
 place_macro -macro_name [[lindex $descriptors 0] getName] -location [list $desc_x $desc_y] -orientation MY
 place_macro -macro_name [[lindex $descriptors 1] getName] -location [list [expr {$desc_x + $desc_w + $channel}] $desc_y] -orientation R0
 
@@ -166,8 +169,12 @@ for {set i 0} {$i < $chains} {incr i} {
   place_pin -pin_name "scan_out\[$i\]" -layer M5 -location [list [expr {$x + 0.5}] $die_h] -force_to_die_boundary
 }
 
-# Clock in the middle of the north edge, above the trunk in the central band
-place_pin -pin_name clk -layer M5 -location [list [expr {$core_llx + $core_w / 2}] $die_h] -force_to_die_boundary
+# Clock on the north edge over the pin channel of the third north pair, next
+# to the middle: at the middle it would stand over the joint of two banks, and
+# the tree builder then ran its wire about 150 um over the bank row. Down the
+# channel it reaches the root in the central band directly.
+set clk_x [expr {$north_x + 2 * $pair_w + $bank_w + $channel / 2}]
+place_pin -pin_name clk -layer M5 -location [list $clk_x $die_h] -force_to_die_boundary
 
 set north_ports [get_ports {rst_n tck trst_n tap_* scan_en test_mode}]
 set_io_pin_constraint -pin_names $north_ports -region top:*

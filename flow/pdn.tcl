@@ -42,24 +42,28 @@ define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 
-# M9 straps alternate VDD and VSS every 5 um, so each net repeats every 10 um.
-# That is finer than the 20 um the rails need, because every 14.6 um pin
-# channel and every 16.7 um macro must lie under straps of both nets. The bump
-# centres lie midway between a VDD and a VSS strap.
-set strap_w 1.6
-set strap_step 5.0
+# M9 straps alternate VDD and VSS every 2.5 um, so each net repeats every 5 um.
+# Every 14.6 um pin channel and every 16.7 um macro must lie under straps of
+# both nets; the drop analysis of the first pass (rails fed from stacks up to
+# 10 um away) asks for the finer pitch, so that every rail lies within about
+# 6 um of a stack of its net. The bump centres lie midway between a VDD and a
+# VSS strap.
+set strap_w 1.4
+set strap_step 2.5
 set first_strap [expr {$bump_x0 - $strap_step / 2}]
 set first_strap [expr {$first_strap - 2 * $strap_step * floor(($first_strap - $core_llx - $strap_w) / (2 * $strap_step))}]
 add_pdn_stripe -grid core -layer M9 -width $strap_w -spacing [expr {$strap_step - $strap_w}] \
   -pitch [expr {2 * $strap_step}] -offset [expr {$first_strap - $core_llx}] -starts_with POWER
 
-# Stacks of two cut columns keep the blockage on M3 to M7 narrow
+# Stacks of four cut columns. The router's cut arrays stand 34 nm apart
+# between M6 and M7, where the rules want 45 nm of spacing: a cut pitch of
+# 78 nm keeps the 32 nm cuts 46 nm apart.
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9} -max_columns 2
+add_pdn_connect -grid core -layers {M2 M9} -max_columns 4 -cut_pitch {0.078 0.078}
 
 # Macros: stacks from the M9 straps onto their M4 supply pins
 define_pdn_grid -name macros -macro -cells {fakeram.*} -voltage_domains CORE -grid_over_boundary
-add_pdn_connect -grid macros -layers {M4 M9} -max_columns 2
+add_pdn_connect -grid macros -layers {M4 M9} -max_columns 4 -cut_pitch {0.078 0.078}
 
 # Untrimmed, the M8 and M9 straps run on over the keep-out, which has no rails
 pdngen -skip_trim
