@@ -1,6 +1,8 @@
 run,commit,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC,cell area um2,cells,note
-place-4,(this commit),3_place (detailed placement),-28.3,-28.3,not timed,not routed,not routed,12925 (movable),,second layout pass: 828 port buffers; 1.4 um M9 every 2.5 um; cut pitch 0.078; clk pin over a channel; gap under the descriptor macros; one endpoint fails (ch0_ready to beat_sel[2])
-grid-cuts-1,(this commit),2_3_pdn in a scratch build on final-4's taps,,,,,V6 cuts at least 46 nm apart; V8 58 nm (scratch measurement of the grid's cut shapes),,,the grid builder widened V8's pitch to 0.098 um (its rule)
+final-5,e577665,6_final and GDS,+10.4,0,+6.8,451 tracks at global route (all with free tracks),4 router markers at u_bank[5]'s pin edge,,87972,SLVT tree: insertion 309.1 ps and skew 35.7 ps at SS (own clock report); SLVT 9.3%
+markers-1,e577665,ECO trial in a scratch copy of final-5,,,,,74 router markers,,,M5 barred from a strip along every macro's pin edge; two nets routed again; rejected
+place-4,e577665,3_place (detailed placement),-28.3,-28.3,not timed,not routed,not routed,12925 (movable),,second layout pass: 828 port buffers; 1.4 um M9 every 2.5 um; cut pitch 0.078; clk pin over a channel; gap under the descriptor macros; one endpoint fails (ch0_ready to beat_sel[2])
+grid-cuts-1,e577665,2_3_pdn in a scratch build on final-4's taps,,,,,V6 cuts at least 46 nm apart; V8 58 nm (scratch measurement of the grid's cut shapes),,,the grid builder widened V8's pitch to 0.098 um (its rule)
 signoff-2w,92ce951,power and ir on the sustained workload,,,,,,,,power 174.5 mW (macros 141.5); drop VDD 2.79% VSS 2.86% (limit 2.4)
 signoff-2,92ce951,whole sign-off on final-4 (finish rerun),see record,,,,drc: 6028 V6 spacing markers,,89572,verdict not in when recorded
 final-4,611db1f,6_final and GDS (ECO two rounds),+0.7 (SS func),0,+7.4 (FF),597 tracks at global route (M6),2 router markers (M4 at the descriptor macros' top edge),48568 (with macros),89572,row halo 0.1 um; straps on centres; clock insertion 395.6 ps at SS (over 380); skew 44.5 ps
