@@ -1,4 +1,9 @@
 run,commit,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC,cell area um2,cells,note
+final-6,26d99d4,6_final and GDS (side build),+2.4,0,+6.2,581 tracks at global route,2 router markers (one net at u_bank[5]'s pin edge),,88138,constant scan_en and test_mode trees kept from resizing; own checks pass (insertion 306.7 ps and skew 33.6 ps at SS; SLVT 9.2%)
+virus-ratio-1,6cca137,own virus-ratio script on signoff-4 and signoff-4w,,,,,,,,FAIL: standard cells 39.05 mW (virus) against 34.00 mW (workload); ratio 1.15 (at least 1.3)
+signoff-4,6cca137,whole sign-off on final-5,+11.7,,+6.6,,drc: V6 markers gone; 4 router markers in routing,13641,87972,FAIL: routing (4 markers) electrical (slew on the test_mode tree) record (no runs/signoff.csv); drc and ir failed only on stale pending rows; virus drop 1.59% VDD 1.52% VSS; 180.6 mW
+signoff-4w,6cca137,power and ir on the sustained workload (final-5),,,,,,,,175.5 mW; drop 1.57% (limit 2.4)
+signoff-3,609f599,whole sign-off on final-4 (side worktree),,,,,drc: 6028 V6 markers,,,ended by the out-of-memory killer during timing; signoff-3w: drop 2.79% and 2.86% again
 final-5,e577665,6_final and GDS,+10.4,0,+6.8,451 tracks at global route (all with free tracks),4 router markers at u_bank[5]'s pin edge,,87972,SLVT tree: insertion 309.1 ps and skew 35.7 ps at SS (own clock report); SLVT 9.3%
 markers-1,e577665,ECO trial in a scratch copy of final-5,,,,,74 router markers,,,M5 barred from a strip along every macro's pin edge; two nets routed again; rejected
 place-4,e577665,3_place (detailed placement),-28.3,-28.3,not timed,not routed,not routed,12925 (movable),,second layout pass: 828 port buffers; 1.4 um M9 every 2.5 um; cut pitch 0.078; clk pin over a channel; gap under the descriptor macros; one endpoint fails (ch0_ready to beat_sel[2])
