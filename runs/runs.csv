@@ -1,4 +1,5 @@
 run,commit,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC,cell area um2,cells,note
+virus-window-1,15b7bb2,power on the virus in its saturated window (scratch copy of the configuration; final-5),,,,,,,,standard cells 39.76 mW against 39.05 over the whole test; ratio 1.17; drop not run
 final-6,26d99d4,6_final and GDS (side build),+2.4,0,+6.2,581 tracks at global route,2 router markers (one net at u_bank[5]'s pin edge),,88138,constant scan_en and test_mode trees kept from resizing; own checks pass (insertion 306.7 ps and skew 33.6 ps at SS; SLVT 9.2%)
 virus-ratio-1,6cca137,own virus-ratio script on signoff-4 and signoff-4w,,,,,,,,FAIL: standard cells 39.05 mW (virus) against 34.00 mW (workload); ratio 1.15 (at least 1.3)
 signoff-4,6cca137,whole sign-off on final-5,+11.7,,+6.6,,drc: V6 markers gone; 4 router markers in routing,13641,87972,FAIL: routing (4 markers) electrical (slew on the test_mode tree) record (no runs/signoff.csv); drc and ir failed only on stale pending rows; virus drop 1.59% VDD 1.52% VSS; 180.6 mW

@@ -12,6 +12,6 @@ Verdict: SIGNOFF FAIL, 25 checks passed; failed routing, ir, drc, electrical and
 - routing: four router markers at u_bank[5]'s pin edge (two wires against the macro's VDD and VSS pins and over its obstruction), as the router reported in final-5.
 - record: runs/signoff.csv does not exist; a whole run with --record writes it.
 
-Power: virus 180.6 mW (macros 141.5, clock 9.5, leakage 3.5), over 19,108 ns of the run; sustained workload 175.5 mW over 37,350 ns. The project's virus-ratio script reads the two reports: standard cells 39.05 mW under the virus and 34.00 mW under the workload, a ratio of 1.15 against the 1.3 required, so it fails. The virus run's power is taken over the whole virus test, which holds the ramp before and the drain after its 20,000 saturated cycles (14,180 ns); the configuration's power window (from_ns and to_ns, which can name the figures virus_start_ns and virus_end_ns that the bench prints) has not been tried.
+Power: virus 180.6 mW (macros 141.5, clock 9.5, leakage 3.5), over 19,108 ns of the run; sustained workload 175.5 mW over 37,350 ns. The project's virus-ratio script reads the two reports: standard cells 39.05 mW under the virus and 34.00 mW under the workload, a ratio of 1.15 against the 1.3 required, so it fails. The virus run's power is taken over the whole virus test, which holds the ramp before and the drain after its 20,000 saturated cycles (14,180 ns); a trial run (virus-window-1: power only, with from_ns and to_ns set to the bench's figures virus_start_ns and virus_end_ns in a scratch copy of the configuration, on the same layout) gave 39.76 mW of standard-cell power inside the window, a ratio of 1.17, so the window is not the cause. The clock tree's power (9.5 mW) and leakage (3.5 mW) are the same in both runs and the registers' nearly so (16.0 against 14.5 mW); to reach 1.3 the virus needs about 4.4 mW more, or the power that both runs share about 15 mW less. Its drop was not run.
 
 Signoff-3, a whole run on final-4's layout at commit 609f599 in a side worktree, started at 22:15 to finish what signoff-2 left out; it was ended by the kernel's out-of-memory killer (seen at 01:48) while two sign-off runs and the clock-tree stage of final-6 shared the machine (its score had been raised so that it, and not signoff-4, would go). It had passed lock, rebuilt, size, design, structure, equiv, bench, coverage, grid, lvs, rtl, placement, gatesim, power, crossings, mutants and macros, and failed drc on the V6 markers, as signoff-2 did; its variant on the sustained workload (signoff-3w) gave 2.79% and 2.86% again.
