@@ -40,4 +40,4 @@ Run final-6 and partial sign-off signoff-5p
 
 Run final-6 is the flow of commit 26d99d4 (the placement stage marks the cells of the scan_en and test_mode buffer trees dont-touch: 1,328 and 3 cells) from the floorplan on, in a side build. Setup +2.4 ps and hold +6.2 ps by the router's extraction, 88,138 cells, two router markers on one net at u_bank[5]'s pin edge; the own checks pass (insertion 306.7 ps and skew 33.6 ps at SS, SLVT 9.2%, four-state, 48 chains).
 
-signoff-5p ran structure, equiv, lvs, parasitics, electrical, slack, corners and routing on it (signoff run --only, its own output folder, in a side worktree at 26d99d4). Structure, equiv, lvs, parasitics, slack (54 of 54) and corners pass. Electrical still fails: 51 pins over the 320 ps slew limit at SS (4 at TT), worst 504 ps at u_bank[16]'s clock gate SE pin. The clock gates' SE pins are fed through logic gates from test_mode, beyond the buffer tree that the change marks, and the clock-tree stage's sizing again turned the buffer rebuffer1 on that net from a BUFx3 into an HB1xp67 delay cell. The change for the next pass is to mark the whole cone that test_mode and scan_en hold constant, or to bar the delay cells from every repair but hold repair. Routing had not finished when the run was ended to land.
+signoff-5p ran structure, equiv, lvs, parasitics, electrical, slack, corners and routing on it (signoff run --only, its own output folder, in a side worktree at 26d99d4). Structure, equiv, lvs, parasitics, slack (54 of 54) and corners pass. Electrical still fails: 51 pins over the 320 ps slew limit at SS (4 at TT), worst 504 ps at u_bank[16]'s clock gate SE pin. The clock gates' SE pins are fed through logic gates from test_mode, beyond the buffer tree that the change marks, and the clock-tree stage's sizing again turned the buffer rebuffer1 on that net from a BUFx3 into an HB1xp67 delay cell. The change for the next pass is to mark the whole cone that test_mode and scan_en hold constant, or to bar the delay cells from every repair but hold repair. Routing had not finished when the run was ended to land; runs/excerpts/signoff-5p.txt holds its console.

@@ -1,5 +1,5 @@
 run,commit,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC,cell area um2,cells,note
-signoff-5p,26d99d4,partial sign-off on final-6 (structure equiv lvs parasitics electrical slack corners routing),+2.4 (router),,,,,,88138,structure equiv lvs parasitics slack (54 of 54) corners pass; electrical fails: 51 pins over the slew limit on the test_mode logic to the clock gates (worst 504 ps); routing not finished when recorded
+signoff-5p,26d99d4,partial sign-off on final-6 (structure equiv lvs parasitics electrical slack corners routing),+2.4 (router),,,,,,88138,structure equiv lvs parasitics slack (54 of 54) corners pass; electrical fails: 51 pins over the slew limit on the test_mode logic to the clock gates (worst 504 ps); routing not finished: the run was ended to land
 virus-window-1,15b7bb2,power on the virus in its saturated window (scratch copy of the configuration; final-5),,,,,,,,standard cells 39.76 mW against 39.05 over the whole test; ratio 1.17; drop not run
 final-6,26d99d4,6_final and GDS (side build),+2.4,0,+6.2,581 tracks at global route,2 router markers (one net at u_bank[5]'s pin edge),,88138,constant scan_en and test_mode trees kept from resizing; own checks pass (insertion 306.7 ps and skew 33.6 ps at SS; SLVT 9.2%)
 virus-ratio-1,6cca137,own virus-ratio script on signoff-4 and signoff-4w,,,,,,,,FAIL: standard cells 39.05 mW (virus) against 34.00 mW (workload); ratio 1.15 (at least 1.3)
