@@ -76,3 +76,8 @@ max = 4096
 [[goal]]
 figure = "bench_max_first_beat_latency_cycles"
 max = 13
+
+# Outline at RTL freeze: 3:2 at 58% starting utilization (346.19 x 233.28 um)
+[[goal]]
+figure = "die_area_um2"
+max = 80761

@@ -87,12 +87,6 @@ from = ["trst_n"]
 to = ["u_trst_sync.rst_sync_q1"]
 reason = "test reset input, sampled by the two plain flops of the reset synchronizer on tck"
 
-# The outline of the frozen netlist at 58% starting utilization and 3:2
-# (Design plan, RTL freeze)
-[[goal]]
-figure = "die_area_um2"
-max = 80761
-
 # The kit's clock gates, as modules of their Liberty function. Sign-off models
 # the gate that the RTL names this way; the final netlist's resized gates are
 # otherwise inlined into the flattened netlist, and in that form the workload
