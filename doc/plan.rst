@@ -416,6 +416,11 @@ The bank rows are far worse. The collectors stop at the macros, so an M9 strap o
 
 The grid therefore has to change before the clock tree is built on it. By this estimate it needs M8 of both nets across the bank rows, tied to every strap it crosses, so that no strap over a channel is fed from further than about 25 um. M8 can pass over the macros, which block only M1 to M4. It also needs about 3 to 4 um of M8 for each net in every 50 um of height, against the 0.96 um of today's collectors, to bring the even sheet under 1.9%. Over the cell rows M8 can only be narrow straps between the rails, and most of that metal must lie over the macros. Straps of 3.2 um on M9 would halve the M8 needed. The revised grid is to be checked with the same feed points by analysis of the placed design.
 
+Macro power in the drop analysis
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off's drop analysis counts 141.5 mW of macro power on either workload (signoff-4 and signoff-4w). That is the 39.4 mW that the specification gives for the SRAMs (24 x 1.6 mW and 2 x 0.5 mW at one access per cycle) plus the power that the SRAM models' own Liberty views give, about 102 mW, so the analysis draws about 3.6 times the SRAM power that the specification gives. The SRAMs are the kit's abstract macros, without a real layout or power model, so every drop figure of this block rests on them and is an estimate. Its error lies on the safe side, since the macros' current is overstated.
+
 Clocks, resets and modes
 ------------------------
 
