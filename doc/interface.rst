@@ -98,7 +98,7 @@ All ports but the TAP and scan ports are timed on `clk`. Every stream uses valid
      - 48 each
      - scan chains: 0 to 46 on clk, 47 on tck
 
-The identity outputs of a channel are stable for the whole plane-page, whenever chN_valid is high.
+The identity outputs of a channel are stable for the whole plane-page, whenever chN_valid is high. While chN_valid is low, during a BIST run too, chN_data, chN_last, chN_crc and the identity outputs carry no meaning. They may hold an earlier beat's values (chN_last stays high after a plane-page's last beat, for example) or, after reset, be unknown. A channel sequencer needs nothing from them then, since it can hold chN_ready low after chN_valid rises and send the die its command and address from the stable identity before it takes the first beat.
 
 Stream framing
 --------------
@@ -406,6 +406,26 @@ Result word, loaded at Capture-DR:
 A run tests every macro in the mask with a march C- test (w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; r0), with all-zero and all-one words, at the core clock. The banks run four at a time (slot by slot), then the two descriptor macros together, which keeps BIST power below the power-virus workload. A full run takes about 16,700 core cycles.
 
 A start is taken only while no run is active. The core starts a run only on a rising edge of its synchronized request, seen after its own reset, and only if the block is idle (tracker empty, no slot owned, both intakes between plane-pages, status queue empty); otherwise it answers refused. While a run owns the banks, hw_ready, rb_ready and every chN_valid are low. Polling (Capture-DR and Shift-DR, or an Update-DR without start) never disturbs a run.
+
+The start timing is counted in clk cycles at the core. Cycle 0 is the first cycle in which the output of the core's request synchronizer (u_mbist.req_sync) is high after being low, and cycle n begins n rising edges of clk later. The idle test that decides between a start and a refusal is made in cycle 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - seen at the ports and macro pins
+   * - 0
+     - the synchronized request is high, and nothing else has changed yet
+   * - 1
+     - hw_ready, rb_ready and every chN_valid are low
+   * - 4 + g
+     - the first macro enable of the run is high, where g is the lowest group with a mask bit set (k / 4 rounded down for bank k, 6 for the descriptor macros)
+   * - end of run
+     - the readies and valids return in the cycle in which the core raises its acknowledge, or, for a run cut by the request's fall, in the cycle after the first one with the synchronized request low
+
+A mask that holds bank 0 therefore gives the first BIST access in cycle 4, and a mask of the descriptor macros alone gives cycle 10, because each of the six empty bank groups takes one cycle.
+
+At the ports, the request rises on the Update-DR edge of tck and crosses two flip-flops on clk. Counting the rising edges of clk after that tck edge (an edge at the same instant does not count), cycle 0 begins at the second or third, the readies and channel valids are low from just after the third or fourth, and the first BIST access begins at edge 6 + g or 7 + g. The later figures apply when the first flip-flop misses the request in its setup window. A zero-delay simulation never misses, so there the readies drop exactly at the third edge. A testbench that needs the exact count whatever the crossing does can probe u_mbist.req_sync and the macro enables (ram_ce in u_bank[k].u_sbuf, u_desc.u_ram_lo and u_desc.u_ram_hi) hierarchically.
 
 Resets
 ------
