@@ -2,7 +2,7 @@
 `default_nettype none
 
 module pag #(
-  parameter TRACKER_ENTRIES = 80
+  parameter TRACKER_ENTRIES = 64
 ) (
   input  wire         clk,
   input  wire         rst_n,
