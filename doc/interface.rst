@@ -105,6 +105,8 @@ Stream framing
 
 A sector is sent as 258 beats: a header, 256 data beats and a trailer. The trailer carries the CRC in bits [31:0], and its other bits are ignored. `last` is high on the trailer and on no other beat. A configuration packet is two beats, a header and a trailer, and comes on the host stream only.
 
+The intake frames each stream by counting beats as well as by `last`. A sector ends at its 258th beat, and a configuration packet on the host stream at its second, whether or not `last` is on that beat, and the beat after it is taken as a header. A `last` on an earlier beat ends the sector or packet there. Every header but a configuration header on the host stream, where a plane-page's first header is due, starts a count of 258 beats, including headers of an unknown kind.
+
 The CRC is CRC-32/MPEG-2: polynomial 0x04C11DB7, initial value 0xFFFFFFFF, no reflection and no final inversion, with each 128-bit beat taken most significant bit first. A sector's CRC covers its header and its 256 data beats. A configuration packet's CRC covers its header.
 
 Sector header (kind 1):
@@ -175,7 +177,7 @@ A unit is complete when every plane-page has left its channel. The tracker entry
 Tracker rules
 -------------
 
-The tracker has TRACKER_ENTRIES entries, TRACKER_ENTRIES / 16 for each die (five at 80). An entry is open while it is valid and its next expected index is below U. A header's word line and mode form its tag, searched only within the die's entries.
+The tracker has TRACKER_ENTRIES entries, TRACKER_ENTRIES / 16 for each die. TRACKER_ENTRIES is a multiple of 16 from 16 to 80, and its default of 64 gives four entries a die. An entry is open while it is valid and its next expected index is below U. A header's word line and mode form its tag, searched only within the die's entries.
 
 .. list-table::
    :header-rows: 1
@@ -190,9 +192,15 @@ The tracker has TRACKER_ENTRIES entries, TRACKER_ENTRIES / 16 for each die (five
      - the index is 0, no entry of the die is open, and an entry is free
      - order error; but a lookup that finds only that no entry is free waits, with nothing reported, until one frees
 
-A die changes streams only between units, but the sender may start the next unit on the other stream as soon as the last beat of the open unit has gone, before that unit's commit. So a lookup also waits while the other intake holds a plane-page of the same die between a passing lookup and its commit or drop, and when both intakes look up one die in the same cycle the read-back intake waits. Without this wait a correct plane-page would be refused as an order error.
+A die changes streams only between units, but the sender may start the next unit on the other stream as soon as the last beat of the open unit has gone, before that unit's commit. So an intake holds the die from the result of a passing lookup until that plane-page's commit or drop, and a lookup of the die by the other intake waits while the die is held. Without this wait a correct plane-page would be refused as an order error. A lookup that waits holds nothing, and a waiting intake retries its lookup every three cycles.
+
+When both intakes want one die, the die's turn decides which goes first. The turn is free after reset, and while it is free the first intake whose lookup of the die waits, for any reason, takes it. While an intake has the turn, every lookup of that die by the other intake waits too. The turn is given up by the first lookup of its holder that does not wait, whether it passes or fails. When both intakes look up one die in the same cycle and neither has the turn, the read-back lookup waits, and if both wait the host takes the turn. The holder of the turn is therefore the next to allocate on the die.
+
+This bounds the wait for a full die. The holder of the turn passes with the first entry of the die that frees after it took the turn. The other intake waits on the holder's plane-page, takes the turn at its next lookup and passes with the next entry that frees. In both cases the passing lookup comes at most three cycles after the free, or after the commit or drop that ends the other intake's hold, whichever is later. An intake that waits for a full die thus passes by the second entry freed on that die after its first waiting lookup. For example, at 64 entries with both intakes sending single-plane SLC units to die 5 and its four entries all staged, the intake that waited first gets the first of the four to free and the other intake the second, and the two go on in turn while both keep waiting.
 
 A commit applies the same rules to the table as it is in that cycle, and on a passing miss allocates the lowest free entry of the die. The allocation records the tag, the owner stream, the planes and page size in force, and the first header as the unit's descriptor. An entry keeps those settings until it is freed.
+
+A commit always passes. Between a passing lookup and its commit, the hold keeps the other intake off the die, so no other commit can open an entry of the die, take its free entries or claim the tag, and a completion only frees entries of units that are fully staged, never the open entry that the commit hits. The two intakes therefore never commit to one die in the same cycle, and the intake has no outcome for a refused commit.
 
 Each plane-page that fails is consumed to its end, nothing of it is stored, its slot is released and one report is sent.
 
@@ -249,7 +257,7 @@ Every report is one 64-bit word.
      - an unknown kind, a `last` on the wrong beat or missing, a sector number other than the expected one, a plane at or above P, a page type of 3, an SLC header with a page type other than 0, or a configuration packet on the read-back stream
    * - 4
      - order error
-     - a lookup or commit that fails the tracker rules
+     - a lookup that fails the tracker rules
    * - 5
      - die error
      - a die outside the die map
@@ -265,7 +273,7 @@ Every report is one 64-bit word.
 
 Identity fields of an error report are those of the plane-page's first header. A format error whose header is not a sector header has zero identity fields.
 
-After a CRC or format error in a sector, the intake consumes the rest of the plane-page: it counts out the sectors that the page size gives, and a sector whose `last` is misplaced is read up to the next `last`. If the trailer of a plane-page's last sector lacks its `last`, the discard runs on into the next sector, which is lost as well and reported in its turn, usually as a format error for its sector number. The sender's resend starts at the next plane-page boundary with sector 0. A sector number is checked against the one expected, so a resend that starts elsewhere is refused with a format error.
+After a CRC or format error in a sector, the intake consumes the rest of the plane-page: it counts out the sectors that the page size gives, each ending as the stream framing says. A trailer without `last` is a format error for its plane-page, reported with that trailer's sector, and the beat after it is read as the next header. So at every page size a missing `last` costs only the plane-page that it belongs to, and the next plane-page is taken in its own right. For example, with 4 KB pages a plane-page whose trailer lacks `last` is reported as a format error for sector 0, and the plane-page after it is staged as usual. A configuration trailer without `last` is a format error as well, and the packet is not applied. The sender's resend starts at the next plane-page boundary with sector 0. A sector number is checked against the one expected, so a resend that starts elsewhere is refused with a format error.
 
 Reports from the two intakes and the sequencer are queued in the order they arise; where two arise in one cycle, the sequencer's goes first, then the host's, then the read-back's. The queue holds eight. When it is full, the sequencer holds its next unit completion and each intake holds its next report, and each holds its own traffic until the report is taken.
 
@@ -284,10 +292,10 @@ Where requests meet
 
    * - case
      - outcome
-   * - both intakes commit to one die in one cycle
-     - cannot occur, since the die hand-over hold keeps one intake's lookup waiting while the other holds a plane-page of that die; the tracker would still apply the host's commit and make the read-back's plane-page an order error
    * - both streams open one tag, in one cycle or apart
-     - both lookups may pass, the first commit allocates, the other plane-page is an order error
+     - the first lookup to pass holds the die and the other waits; after the first commits, the other finds the entry owned by the other stream and is an order error, and if the first is dropped, the other passes
+   * - both intakes wait for one die (a full die, or the other's hold)
+     - the intake that waited first has the die's turn and allocates the next entry to free, the other the one after; of two first waits in one cycle the host's takes the turn
    * - a commit and a completion to one entry in one cycle
      - both are applied
    * - an update and a lookup in one cycle

@@ -210,9 +210,18 @@ module intake #(
   wire trailer = count == 9'd256;
   wire crc_good = crc == pin_data[31:0];
 
-  // sectors still to end on a failure; a beat with last ends the current one
-  wire [2:0] drop_rest = sectors - {1'b0, sector} - {2'd0, pin_last};
-  wire       drop_none = (sector == last_sector) & pin_last;
+  // Framing. A sector ends on its 258th beat and a configuration packet on its second, even
+  // without last, so that a lost last costs only its own plane-page. A beat with last ends
+  // either of them early. The only beat taken in CONFIG is the packet's trailer.
+  reg [8:0] beats;
+  wire      frame_end = (state == CONFIG) | (beats == 9'd257);
+
+  // the beat in the pin register is the last of its sector or packet
+  wire pin_end = header_next;
+
+  // sectors still to end on a failure, less the one that this beat ends
+  wire [2:0] drop_rest = sectors - {1'b0, sector} - {2'd0, pin_end};
+  wire       drop_none = (sector == last_sector) & pin_end;
 
   // CRC, restarted at each header
   wire [31:0] crc_next;
@@ -240,7 +249,8 @@ module intake #(
     end else begin
       if (accept) begin
         pin_valid <= 1'b1;
-        header_next <= in_last;
+        header_next <= in_last | (~header_next & frame_end);
+        beats <= header_next ? 9'd1 : beats + 9'd1;
       end else if (pin_take) begin
         pin_valid <= 1'b0;
       end
@@ -357,7 +367,7 @@ module intake #(
               report <= 1'b1;
               report_code <= CODE_FORMAT;
               release_valid <= 1'b1;
-              state <= DROP;
+              state <= drop_none ? IDLE : DROP;
             end else if (~crc_good) begin
               report <= 1'b1;
               report_code <= CODE_CRC;
@@ -376,19 +386,12 @@ module intake #(
         end
 
         RESOLVE: begin
-          if (res_valid) begin
+          if (res_valid)
             state <= IDLE;
-            if (~res_pass) begin
-              report <= 1'b1;
-              report_code <= CODE_ORDER;
-              report_sector <= 2'd0;
-              release_valid <= 1'b1;
-            end
-          end
         end
 
         DROP: begin
-          if (pin_valid & pin_last) begin
+          if (pin_valid & pin_end) begin
             drop_left <= drop_left - 3'd1;
             if (drop_left == 3'd1)
               state <= IDLE;
@@ -398,17 +401,13 @@ module intake #(
         CONFIG: begin
           if (pin_valid & ~pin_header) begin
             report_blank <= 1'b1;
+            state <= IDLE;
             if (~pin_last) begin
               report <= 1'b1;
               report_code <= CODE_FORMAT;
-              drop_left <= 3'd1;
-              state <= DROP;
-            end else begin
-              if (~crc_good) begin
-                report <= 1'b1;
-                report_code <= CODE_CRC;
-              end
-              state <= IDLE;
+            end else if (~crc_good) begin
+              report <= 1'b1;
+              report_code <= CODE_CRC;
             end
           end
         end
@@ -431,9 +430,9 @@ module intake #(
   assign key_mode = head_mode;
   assign key_index = index;
 
-  // Die hand-over. The flag covers the lookup itself, so that the other stream's lookup also
-  // waits while this one's result is still on its way.
-  assign hold_valid = (state == LOOKUP) | (state == CLAIM) | (state == FILL) | (state == COMMIT);
+  // Die hand-over, from a passing lookup result to the commit key. A lookup that waits holds
+  // nothing, so that two intakes waiting for one die never stop each other.
+  assign hold_valid = ((state == LOOKUP) & res_pass) | (state == CLAIM) | (state == FILL) | (state == COMMIT);
   assign hold_die = head_die;
 
   // slot
@@ -448,8 +447,8 @@ module intake #(
   assign wr_addr = count[7:0];
   assign wr_data = pin_data;
 
-  // commit outcome
-  wire committed = (state == RESOLVE) & res_valid & res_pass;
+  // commit outcome; a commit always passes, since the hand-over keeps the other intake off the die
+  wire committed = (state == RESOLVE) & res_valid;
 
   assign desc_valid = committed & res_alloc;
   assign desc_entry = res_entry;

@@ -190,30 +190,52 @@ module wl_tracker #(
       wire commit0 = kv[0] & kc[0];
       wire commit1 = kv[1] & kc[1];
 
-      // Die hand-over. A lookup waits while the other stream holds a plane-page of this die,
-      // and of two lookups in one cycle the read-back one waits. The compare is registered, so
-      // a lookup sees the other intake's flag of the cycle before. That still spans the other's
-      // lookup result and commit, because its flag runs from the search to the commit key.
+      // Die hand-over. A lookup waits while the other stream holds a plane-page of this die.
+      // The compare is registered, so a lookup sees the other intake's flag of the cycle
+      // before. The flag rises with the passing result, so the group's own copy of that pass
+      // covers the one cycle in between, and the flag runs to the commit key.
       reg [1:0] held;
+      reg [1:0] granted;
 
       always @(posedge clk) begin
         held[0] <= hold_valid[0] & (hold_die[3:0] == g);
         held[1] <= hold_valid[1] & (hold_die[7:4] == g);
       end
 
-      wire stop0 = ~kc[0] & held[1];
-      wire stop1 = ~kc[1] & (held[0] | (kv[0] & ~kc[0]));
+      // Die turn. The first stream whose lookup waits takes it, and the other stream's lookups
+      // wait until the holder's lookup passes or fails, so two waiting streams alternate. Of
+      // two lookups in one cycle the read-back one waits unless it has the turn.
+      reg  turn_valid;
+      reg  turn_owner;
+      wire look0 = kv[0] & ~kc[0];
+      wire look1 = kv[1] & ~kc[1];
+      wire block0 = turn_valid & turn_owner;
+      wire block1 = turn_valid & ~turn_owner;
+      wire stop0 = ~kc[0] & (held[1] | granted[1] | block0);
+      wire stop1 = ~kc[1] & (held[0] | granted[0] | block1 | (look0 & ~block0));
+      wire waits0 = look0 & (wait0 | stop0);
+      wire waits1 = look1 & (wait1 | stop1);
+      wire turn_done = turn_owner ? look1 & ~waits1 : look0 & ~waits0;
 
-      // Two commits to one die in one cycle: the host's is applied and the read-back's fails.
-      wire apply1_ok = commit1 & ~commit0;
-      wire pass1_final = pass1 & ~(commit0 & commit1);
+      always @(posedge gclk) begin
+        if (rst) begin
+          turn_valid <= 1'b0;
+        end else if (turn_valid) begin
+          if (turn_done)
+            turn_valid <= 1'b0;
+        end else if (waits0 | waits1) begin
+          turn_valid <= 1'b1;
+          turn_owner <= ~waits0;
+        end
+      end
 
       // Updates are enabled per entry straight from the compare, and the new fields are picked
-      // by which key holds a commit, which is known at the start of the cycle.
-      wire [GROUP-1:0] stage_sel = ({GROUP{commit0}} & match0 & due0) | ({GROUP{apply1_ok}} & match1 & due1);
+      // by which key holds a commit, which is known at the start of the cycle. The hand-over
+      // keeps two commits off one die in one cycle, and a commit passes as its lookup did.
+      wire [GROUP-1:0] stage_sel = ({GROUP{commit0}} & match0 & due0) | ({GROUP{commit1}} & match1 & due1);
       wire             open_free = ~any_open & any_free;
       wire             alloc0 = commit0 & ~hit0 & first0 & open_free;
-      wire             alloc1 = apply1_ok & ~hit1 & first1 & open_free;
+      wire             alloc1 = commit1 & ~hit1 & first1 & open_free;
       wire [GROUP-1:0] alloc_sel = {GROUP{alloc0 | alloc1}} & first_free;
       wire [15:0]      new_wl = commit0 ? kwl[15:0] : kwl[31:16];
       wire             new_mode = commit0 ? kmode[0] : kmode[1];
@@ -299,9 +321,11 @@ module wl_tracker #(
           r_fin_valid <= dv;
         end
         r_pass[0] <= kv[0] & pass0 & ~stop0;
-        r_pass[1] <= kv[1] & pass1_final & ~stop1;
-        r_wait[0] <= kv[0] & ~kc[0] & (wait0 | held[1]);
-        r_wait[1] <= kv[1] & ~kc[1] & (wait1 | stop1);
+        r_pass[1] <= kv[1] & pass1 & ~stop1;
+        r_wait[0] <= waits0;
+        r_wait[1] <= waits1;
+        granted[0] <= look0 & pass0 & ~stop0;
+        granted[1] <= look1 & pass1 & ~stop1;
         r_alloc[0] <= alloc0;
         r_alloc[1] <= alloc1;
         r_entry[6:0] <= kv[0] ? BASE[6:0] + {4'd0, hit0 ? hit_slot0 : free_slot} : 7'd0;
