@@ -1,6 +1,7 @@
 # pag: RTL to GDS and sign-off
 
 SIGNOFF ?= signoff
+SIGNOFF_FLAGS ?=
 PYTHON ?= python3
 CONFIG = signoff/pag.toml
 FLOW_BUILD ?= build/flow
@@ -49,9 +50,10 @@ flow: gds
 
 # The sign-off run on the power virus, the power and drop on the sustained
 # workload, then our own checks; each runs even when one before it failed.
+# SIGNOFF_FLAGS=--record writes runs/signoff.csv from the virus run.
 signoff: flow
 	@status=0; \
-	$(SIGNOFF) run $(CONFIG) --out build/signoff/pag-virus || status=1; \
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/pag-virus || status=1; \
 	$(SIGNOFF) run $(CONFIG) -D workload=workload --only power,ir --out build/signoff/pag-workload || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
