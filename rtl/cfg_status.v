@@ -8,9 +8,8 @@
 module cfg_status (
   input  wire        clk,
   input  wire        rst,
-  // Verilator lint_off UNUSEDSIGNAL
-  input  wire        cg_test,       // no clock gate in this unit
-  // Verilator lint_on UNUSEDSIGNAL
+  input  wire        cg_test,
+  input  wire        bist_on,
   // configuration packet from the host intake
   input  wire        cfg_valid,
   input  wire [31:0] cfg_value,
@@ -65,13 +64,14 @@ module cfg_status (
   reg [2:0]   entry_valid;
   reg [191:0] entry_word;
   reg [23:0]  entry_slot;
-  reg [511:0] store;
+  wire [511:0] store;
   reg [2:0]   wr_ptr;
   reg [2:0]   rd_ptr;
   reg [3:0]   stored;
   reg [3:0]   room;
   reg [1:0]   out_valid;
-  reg [127:0] out_data;
+  reg [1:0]   out_stale;
+  wire [127:0] out_data;
   reg         out_turn;
   reg         fill_turn;
 
@@ -161,24 +161,89 @@ module cfg_status (
     end
   end
 
-  integer i;
+  // The entry words are read only in the cycle after their source is taken. They are clocked
+  // while any source offers a report or an answer waits, which keeps the room arithmetic off
+  // the enable.
+  wire entry_clk;
+
+  clock_gate u_cg_entry (
+    .clk    (clk),
+    .en     (seq_valid | host_valid | rb_valid | cfg_hold | rst | bist_on),
+    .test_en(cg_test),
+    .gclk   (entry_clk)
+  );
+
+  always @(posedge entry_clk) begin
+    entry_word <= {rb_word, host_word, seq_word};
+  end
+
+  // store entries, each clocked when it is written
+  wire [7:0] store_load;
+
+  genvar n;
+
+  generate
+    for (n = 0; n < 8; n = n + 1) begin : u_store
+      reg  [63:0] word;
+      wire        store_clk;
+
+      assign store_load[n] = entry_slot[n] | entry_slot[8 + n] | entry_slot[16 + n];
+
+      clock_gate u_cg (
+        .clk    (clk),
+        .en     (store_load[n] | rst | bist_on),
+        .test_en(cg_test),
+        .gclk   (store_clk)
+      );
+
+      always @(posedge store_clk) begin
+        if (entry_slot[n])
+          word <= entry_word[63:0];
+        else if (entry_slot[8 + n])
+          word <= entry_word[127:64];
+        else if (entry_slot[16 + n])
+          word <= entry_word[191:128];
+      end
+
+      assign store[64*n +: 64] = word;
+    end
+  endgenerate
+
+  // An empty output register follows the queue's head, so that it holds it once filled. st_data
+  // shows it even while st_valid is low, so it must still follow the head in every cycle. Its
+  // gate opens after a fill or a write to the head's place and stays open until it has loaded
+  // while empty.
+  wire head_write = |(store_load & (8'd1 << rd_ptr));
 
   always @(posedge clk) begin
-    entry_word <= {rb_word, host_word, seq_word};
-    for (i = 0; i < 8; i = i + 1) begin
-      if (entry_slot[i])
-        store[64*i +: 64] <= entry_word[63:0];
-      else if (entry_slot[8 + i])
-        store[64*i +: 64] <= entry_word[127:64];
-      else if (entry_slot[16 + i])
-        store[64*i +: 64] <= entry_word[191:128];
-    end
-    // an empty output register follows the queue's head, so that it holds it once filled
-    if (~out_valid[0])
-      out_data[63:0] <= store[64*rd_ptr +: 64];
-    if (~out_valid[1])
-      out_data[127:64] <= store[64*rd_ptr +: 64];
+    if (rst)
+      out_stale <= 2'b11;
+    else
+      out_stale <= (out_valid & out_stale) | {2{fill | head_write}};
   end
+
+  genvar k;
+
+  generate
+    for (k = 0; k < 2; k = k + 1) begin : u_out
+      reg  [63:0] word;
+      wire        out_clk;
+
+      clock_gate u_cg (
+        .clk    (clk),
+        .en     ((~out_valid[k] & out_stale[k]) | rst | bist_on),
+        .test_en(cg_test),
+        .gclk   (out_clk)
+      );
+
+      always @(posedge out_clk) begin
+        if (~out_valid[k])
+          word <= store[64*rd_ptr +: 64];
+      end
+
+      assign out_data[64*k +: 64] = word;
+    end
+  endgenerate
 
   assign seq_ack = seq_in;
   assign host_ack = host_in;

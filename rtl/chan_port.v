@@ -50,8 +50,8 @@ module chan_port (
   reg       page_done_q;
 
   // data state
-  reg [127:0] fifo_word [0:3];
-  reg [3:0]   fifo_last;
+  wire [127:0] entry_word [0:3];
+  wire [3:0]   entry_last;
   reg [31:0]  port_data;
   reg [31:0]  crc;
   reg [31:0]  id_head;
@@ -87,8 +87,8 @@ module chan_port (
     head_word = 128'd0;
     head_last = 1'b0;
     for (e = 0; e < 4; e = e + 1) begin
-      head_word = head_word | ({128{head_sel[e]}} & fifo_word[e]);
-      head_last = head_last | (head_sel[e] & fifo_last[e]);
+      head_word = head_word | ({128{head_sel[e]}} & entry_word[e]);
+      head_last = head_last | (head_sel[e] & entry_last[e]);
     end
     beat_data = ({32{beat_sel[0]}} & head_word[127:96])
               | ({32{beat_sel[1]}} & head_word[95:64])
@@ -164,22 +164,44 @@ module chan_port (
       id_count <= ch_ready ? id_count_t : id_count_h;
   end
 
-  // data registers, gated while the port is empty
+  // FIFO entries, each clocked only when it is written
+  genvar g;
+
+  generate
+    for (g = 0; g < 4; g = g + 1) begin : u_entry
+      reg [127:0] fifo_word;
+      reg         fifo_last;
+      wire        write = word_valid & (wr_ptr == g);
+      wire        entry_clk;
+
+      clock_gate u_cg (
+        .clk    (clk),
+        .en     (write | rst | bist_on),
+        .test_en(cg_test),
+        .gclk   (entry_clk)
+      );
+
+      always @(posedge entry_clk) begin
+        if (write) begin
+          fifo_word <= word;
+          fifo_last <= word_last;
+        end
+      end
+
+      assign entry_word[g] = fifo_word;
+      assign entry_last[g] = fifo_last;
+    end
+  endgenerate
+
+  // port register and CRC, gated while the port is empty
   wire port_clk;
 
   clock_gate u_cg_port (
     .clk    (clk),
-    .en     (word_valid | id_push | port_valid | fifo_nonempty | rst | bist_on),
+    .en     (port_valid | fifo_nonempty | rst | bist_on),
     .test_en(cg_test),
     .gclk   (port_clk)
   );
-
-  always @(posedge port_clk) begin
-    if (word_valid) begin
-      fifo_word[wr_ptr] <= word;
-      fifo_last[wr_ptr] <= word_last;
-    end
-  end
 
   wire [31:0] port_data_t = take_t ? beat_data : port_data;
   wire [31:0] port_data_h = take_h ? beat_data : port_data;
@@ -207,7 +229,17 @@ module chan_port (
   assign id_head_h = id_push && id_count == 2'd0 ? id_in : id_head;
   assign id_next_h = id_push && id_count != 2'd0 ? id_in : id_next;
 
-  always @(posedge port_clk) begin
+  // The queue changes only on a push or at a plane-page's end, so ch_ready stays off the enable.
+  wire id_clk;
+
+  clock_gate u_cg_id (
+    .clk    (clk),
+    .en     (id_push | page_end_t | rst | bist_on),
+    .test_en(cg_test),
+    .gclk   (id_clk)
+  );
+
+  always @(posedge id_clk) begin
     id_head <= ch_ready ? id_head_t : id_head_h;
     id_next <= ch_ready ? id_next_t : id_next_h;
   end

@@ -30,9 +30,9 @@ module desc_store (
 
   // Writes wait one cycle in a register per intake, the host's going first. Each intake writes
   // at most once per plane-page, so a register is always free for the next one.
-  reg [1:0]   pend;
-  reg [13:0]  pend_entry;
-  reg [255:0] pend_data;
+  reg [1:0]    pend;
+  wire [13:0]  pend_entry;
+  wire [255:0] pend_data;
 
   always @(posedge clk) begin
     if (rst) begin
@@ -43,16 +43,33 @@ module desc_store (
     end
   end
 
-  always @(posedge clk) begin
-    if (wr_valid[0]) begin
-      pend_entry[6:0] <= wr_entry[6:0];
-      pend_data[127:0] <= wr_data[127:0];
+  // pending write of each intake, clocked when it is written
+  genvar s;
+
+  generate
+    for (s = 0; s < 2; s = s + 1) begin : u_pend
+      reg [6:0]   entry;
+      reg [127:0] data;
+      wire        pend_clk;
+
+      clock_gate u_cg (
+        .clk    (clk),
+        .en     (wr_valid[s] | rst | bist_on),
+        .test_en(cg_test),
+        .gclk   (pend_clk)
+      );
+
+      always @(posedge pend_clk) begin
+        if (wr_valid[s]) begin
+          entry <= wr_entry[7*s +: 7];
+          data <= wr_data[128*s +: 128];
+        end
+      end
+
+      assign pend_entry[7*s +: 7] = entry;
+      assign pend_data[128*s +: 128] = data;
     end
-    if (wr_valid[1]) begin
-      pend_entry[13:7] <= wr_entry[13:7];
-      pend_data[255:128] <= wr_data[255:128];
-    end
-  end
+  endgenerate
 
   // writes first, then reads
   wire         write = |pend;

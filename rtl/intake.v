@@ -11,9 +11,7 @@ module intake #(
 ) (
   input  wire         clk,
   input  wire         rst,
-  // Verilator lint_off UNUSEDSIGNAL
-  input  wire         cg_test,      // no clock gate in this unit
-  // Verilator lint_on UNUSEDSIGNAL
+  input  wire         cg_test,
   input  wire         bist_on,
   // stream
   input  wire         in_valid,
@@ -270,6 +268,19 @@ module intake #(
     end
     if (pin_take)
       crc <= crc_next;
+  end
+
+  // first header register, clocked only between plane-pages
+  wire head_clk;
+
+  clock_gate u_cg_head (
+    .clk    (clk),
+    .en     (capture | rst | bist_on),
+    .test_en(cg_test),
+    .gclk   (head_clk)
+  );
+
+  always @(posedge head_clk) begin
     if (capture)
       head <= pin_data;
   end

@@ -473,6 +473,7 @@ module pag #(
     .clk          (clk),
     .rst          (rst),
     .cg_test      (cg_test),
+    .bist_on      (bist_on),
     .cfg_valid    (cfg_valid),
     .cfg_value    (cfg_value),
     .cfg_hold     (cfg_hold),

@@ -10,9 +10,7 @@
 module prog_seq (
   input  wire         clk,
   input  wire         rst,
-  // Verilator lint_off UNUSEDSIGNAL
-  input  wire         cg_test,      // no clock gate in this unit
-  // Verilator lint_on UNUSEDSIGNAL
+  input  wire         cg_test,
   input  wire         bist_on,
   // committed plane-pages, stream s in bits [s*W +: W]
   input  wire [1:0]   push_valid,
@@ -221,9 +219,22 @@ module prog_seq (
         end
       end
 
+      // plane-page queue data, clocked on a pop or a push
+      wire queue_clk;
+
+      clock_gate u_cg_queue (
+        .clk    (clk),
+        .en     (page_done[c] | hit0 | hit1 | rst | bist_on),
+        .test_en(cg_test),
+        .gclk   (queue_clk)
+      );
+
+      always @(posedge queue_clk) begin
+        q_data <= n_data;
+      end
+
       // These load while no plane-page is being read, so that start enables none of them.
       always @(posedge clk) begin
-        q_data <= n_data;
         count <= started ? count + {9'd0, more} : 10'd1;
         rq_bank <= started ? {cur_slot, count[9:8]} : {next_slot, 2'd0};
         rq_addr <= started ? count[7:0] : 8'd0;
@@ -259,7 +270,17 @@ module prog_seq (
         end
       end
 
-      always @(posedge clk) begin
+      // completion data
+      wire done_clk;
+
+      clock_gate u_cg_done (
+        .clk    (clk),
+        .en     (cq_take | page_done[c] | rst | bist_on),
+        .test_en(cg_test),
+        .gclk   (done_clk)
+      );
+
+      always @(posedge done_clk) begin
         if (cq_take)
           cq_data[14:0] <= cq_data[29:15];
         if (page_done[c]) begin
@@ -368,8 +389,21 @@ module prog_seq (
       cp_die <= {chosen, cq_head_die[2*chosen +: 2]};
       owner <= cq_head_owner[chosen];
     end
-    // identity from the unit's first header, tag from its bits [95:64]
-    if (cp_state == CP_DATA && desc_valid) begin
+  end
+
+  // identity from the unit's first header, tag from its bits [95:64]
+  wire report_load = (cp_state == CP_DATA) & desc_valid;
+  wire report_clk;
+
+  clock_gate u_cg_report (
+    .clk    (clk),
+    .en     (report_load | rst | bist_on),
+    .test_en(cg_test),
+    .gclk   (report_clk)
+  );
+
+  always @(posedge report_clk) begin
+    if (report_load) begin
       ident <= {desc_data[3:0], desc_data[5:4], desc_data[7:6], desc_data[8], 2'd0, desc_data[47:32]};
       tag <= desc_data[95:64];
     end
