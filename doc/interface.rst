@@ -194,9 +194,34 @@ The tracker has TRACKER_ENTRIES entries, TRACKER_ENTRIES / 16 for each die. TRAC
 
 A die changes streams only between units, but the sender may start the next unit on the other stream as soon as the last beat of the open unit has gone, before that unit's commit. So an intake holds the die from the result of a passing lookup until that plane-page's commit or drop, and a lookup of the die by the other intake waits while the die is held. Without this wait a correct plane-page would be refused as an order error. A lookup that waits holds nothing, and a waiting intake retries its lookup every three cycles.
 
-When both intakes want one die, the die's turn decides which goes first. The turn is free after reset, and while it is free the first intake whose lookup of the die waits, for any reason, takes it. While an intake has the turn, every lookup of that die by the other intake waits too. The turn is given up by the first lookup of its holder that does not wait, whether it passes or fails. When both intakes look up one die in the same cycle and neither has the turn, the read-back lookup waits, and if both wait the host takes the turn. The holder of the turn is therefore the next to allocate on the die.
+When both intakes want one die, the die's turn decides which goes first. The turn is free after reset, and while it is free the first intake whose lookup of the die waits, for any reason, takes it. While an intake has the turn, every lookup of that die by the other intake waits too. The turn is given up by the first lookup of its holder that does not wait, whether it passes or fails. When both intakes look up one die in the same cycle and neither has the turn, the read-back lookup waits, and if both wait the host takes the turn. The holder of the turn is therefore the next intake to pass a lookup of the die.
 
-This bounds the wait for a full die. The holder of the turn passes with the first entry of the die that frees after it took the turn. The other intake waits on the holder's plane-page, takes the turn at its next lookup and passes with the next entry that frees. In both cases the passing lookup comes at most three cycles after the free, or after the commit or drop that ends the other intake's hold, whichever is later. An intake that waits for a full die thus passes by the second entry freed on that die after its first waiting lookup. For example, at 64 entries with both intakes sending single-plane SLC units to die 5 and its four entries all staged, the intake that waited first gets the first of the four to free and the other intake the second, and the two go on in turn while both keep waiting.
+The turn and the bound below apply only where the plane-page that passes first leaves no unit of the die open at its commit, because it is the single plane-page of its unit (U = 1, SLC with one plane) or the last plane-page of an open unit. Otherwise the first intake's commit opens a unit that is still open when the other intake retries. The other intake's plane-page opens a second unit on the die while the first is open, so it fails the tracker rules. It is reported as an order error (code 4) and dropped, and its lookup gives up the turn. Such a plane-page breaks the rule that a die is fed from one stream until its open unit has its last plane-page delivered, so the fault is the sender's. For example, at the reset configuration (4 planes) two streams that both open a new unit on one full die end with the first stream's unit staged and the other's first plane-page refused as an order error.
+
+Where the turn applies, it bounds the wait for a full die. The holder of the turn passes with the first entry of the die that frees after it took the turn. The other intake waits on the holder's plane-page, takes the turn at its next lookup and passes with the next entry that frees. An intake that waits for a full die thus passes by the second entry freed on that die after its first waiting lookup. For example, at 64 entries with both intakes sending single-plane SLC units to die 5 and its four entries all staged, the intake that waited first gets the first of the four to free and the other intake the second, and the two go on in turn while both keep waiting.
+
+At the ports, the end of a wait is the cycle in which the waiting intake takes the beat after its first header (in_ready high while in_valid is high), with valid held high by the sender. The table gives the count from each event that can end a wait. Where a wait depends on more than one of them, the latest one counts. The spread of two cycles in each count comes from the retry, which a waiting intake makes every three cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - the wait ends after
+     - counted from
+     - next beat taken, cycles later
+   * - the free of an entry
+     - the cycle of the channel's last beat (chN_valid, chN_ready and chN_last high) of the plane-page that completes the unit
+     - 14 to 16
+   * - the free of an entry
+     - the cycle in which the unit-complete word is taken on the status stream
+     - 4 to 6
+   * - the other intake's commit
+     - the cycle in which the other stream's last beat of the plane-page is taken
+     - 8 to 10
+   * - the other intake's drop
+     - the cycle in which the other stream's beat that fails the plane-page is taken
+     - 7 to 9
+
+The counts from a free hold when the status queue is empty, st_ready is high and no other unit completion is in progress, since completions are handled one at a time. Inside the block the same free is the sequencer's completion (done_valid high), and the waiting intake takes its next beat 6 to 8 cycles after it. The counts were confirmed in a directed simulation with single-plane 4 KB pages, at 16 entries for the free and at 64 entries for the commit and the drop, over six retry phases on each stream.
 
 A commit applies the same rules to the table as it is in that cycle, and on a passing miss allocates the lowest free entry of the die. The allocation records the tag, the owner stream, the planes and page size in force, and the first header as the unit's descriptor. An entry keeps those settings until it is freed.
 
@@ -275,6 +300,8 @@ Identity fields of an error report are those of the plane-page's first header. A
 
 After a CRC or format error in a sector, the intake consumes the rest of the plane-page: it counts out the sectors that the page size gives, each ending as the stream framing says. A trailer without `last` is a format error for its plane-page, reported with that trailer's sector, and the beat after it is read as the next header. So at every page size a missing `last` costs only the plane-page that it belongs to, and the next plane-page is taken in its own right. For example, with 4 KB pages a plane-page whose trailer lacks `last` is reported as a format error for sector 0, and the plane-page after it is staged as usual. A configuration trailer without `last` is a format error as well, and the packet is not applied. The sender's resend starts at the next plane-page boundary with sector 0. A sector number is checked against the one expected, so a resend that starts elsewhere is refused with a format error.
 
+A sector header taken where a first header is due, with a sector number k other than 0, is a format error. The intake then drops only the sectors left in the plane-page that the header names, which is n - k sectors where n is the number of sectors in a plane-page (1, 2 or 4), or one sector where k is n or more. The next header with sector number 0 starts a plane-page. This covers a resend that starts at sector 1 to 3, and the tail of a plane-page whose framing was lost, as after a stray beat or a sector of 259 beats. For example, with 8 KB pages a stray beat without `last` is framed as a 258-beat sector of its own and ends on the 256th data beat of the next plane-page's sector 0. That sector's trailer is then a one-beat frame and the sector 1 header drops sector 1 alone, which gives three format errors and one lost plane-page, and the plane-page after it is staged.
+
 Reports from the two intakes and the sequencer are queued in the order they arise; where two arise in one cycle, the sequencer's goes first, then the host's, then the read-back's. The queue holds eight. When it is full, the sequencer holds its next unit completion and each intake holds its next report, and each holds its own traffic until the report is taken.
 
 Slots and channels
@@ -293,9 +320,9 @@ Where requests meet
    * - case
      - outcome
    * - both streams open one tag, in one cycle or apart
-     - the first lookup to pass holds the die and the other waits; after the first commits, the other finds the entry owned by the other stream and is an order error, and if the first is dropped, the other passes
+     - the first lookup to pass holds the die and the other waits; after the first commits, the other finds the entry owned by the other stream and is an order error, and if the first is dropped, the other passes, or waits for a free entry if the die is full
    * - both intakes wait for one die (a full die, or the other's hold)
-     - the intake that waited first has the die's turn and allocates the next entry to free, the other the one after; of two first waits in one cycle the host's takes the turn
+     - the intake that waited first has the die's turn and allocates the next entry to free, the other the one after; of two first waits in one cycle the host's takes the turn. This holds only where the first commit leaves no unit of the die open (see Tracker rules); otherwise the other stream's first plane-page is an order error
    * - a commit and a completion to one entry in one cycle
      - both are applied
    * - an update and a lookup in one cycle

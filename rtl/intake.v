@@ -202,6 +202,11 @@ module intake #(
   wire die_bad = ~cfg_die_map[head_die];
   wire lookup_go = sector_kind & ~pin_last & ~field_bad & ~die_bad;
 
+  // A first header with a later sector number (a late resend, or the tail of a plane-page whose
+  // framing was lost) drops only the sectors left in the plane-page it names, so the next
+  // sector-0 header starts a plane-page.
+  wire [2:0] head_left = ({1'b0, head_sector} < sectors) ? sectors - {1'b0, head_sector} : 3'd1;
+
   // beat checks
   wire later_bad = (pin_data[127:124] != 4'd1) | (pin_data[10:9] != sector) | pin_last;
   wire later_blank = pin_data[127:124] != 4'd1;
@@ -308,7 +313,7 @@ module intake #(
           report_sector <= 2'd0;
           report_blank <= 1'b0;
           // the header is still in the pin register and is dropped with the rest
-          drop_left <= sector_kind ? sectors : 3'd1;
+          drop_left <= sector_kind ? head_left : 3'd1;
           if (config_kind & ~pin_last) begin
             state <= CONFIG;
           end else if (~sector_kind) begin
