@@ -16,7 +16,20 @@ read_sdc constraints/pag_func.sdc
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Outline from the synthesized area at 58% utilization, 3:2
+# Outline, fixed at the second RTL freeze (Design plan, RTL freeze): the core
+# is 337.608 x 224.64 um, 3:2 at 58% of the frozen netlist's cells and macros.
+# Its height is a whole number of eight rows (2.16 um), so that a bank flush
+# with the north edge also has its pins on the 0.048 um M4 tracks.
+set site_w 0.054
+set row_h 0.27
+set core_w 337.608
+set core_h 224.64
+set margin 2.16
+set die_w [expr {$core_w + 2 * $margin}]
+set die_h [expr {$core_h + 2 * $margin}]
+
+# A netlist that outgrows the outline must not be laid out in it
+set utilization_limit 0.58
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -28,20 +41,13 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set utilization 0.58
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-
-# Sites are 0.054 um and rows 0.27 um. The core height is a whole number of
-# eight rows (2.16 um), so that a bank flush with the north edge also has its
-# pins on the 0.048 um M4 tracks.
-set site_w 0.054
-set row_h 0.27
-set core_w [expr {round(sqrt(1.5 * $core_area) / $site_w) * $site_w}]
-set core_h [expr {round(sqrt($core_area / 1.5) / (8 * $row_h)) * 8 * $row_h}]
-set margin 2.16
-set die_w [expr {$core_w + 2 * $margin}]
-set die_h [expr {$core_h + 2 * $margin}]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" $cell_area $macro_area $core_w $core_h]
+set utilization [expr {($cell_area + $macro_area) / ($core_w * $core_h)}]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.3f x %.2f um, %.2f%% starting utilization" \
+  $cell_area $macro_area $core_w $core_h [expr {100 * $utilization}]]
+if {$utilization > $utilization_limit} {
+  error [format "floorplan: the synthesized area fills %.2f%% of the fixed core, over %.0f%%" \
+    [expr {100 * $utilization}] [expr {100 * $utilization_limit}]]
+}
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_w $die_h] \
