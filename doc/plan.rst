@@ -217,7 +217,7 @@ TRACKER_ENTRIES is therefore 80, five entries for each die. The decision turns o
 
 The first full pass at 80 entries measured more than this estimate (runs place-3, cts-3 and route-3): 70,210 synthesized cells, 78,862 after placement, 84,996 after the clock tree and its hold repair (949 tree buffers, 4,934 hold buffers) and 88,318 after repair at global route, 3.9% over 85,000. The estimate left out the 3,300 cells that repair adds at global route. The 64-entry netlist had 80,970 cells after its clock tree, so with the same growth it would have ended near 84,300, nearer to 85,000. The choice of 80 stands for this pass, since at 64 a die's four entries can fill and the interface's wait for a free entry then has an open question (see the README's known weaknesses); it is to be settled again with the routed counts of both sizes.
 
-For the second pass TRACKER_ENTRIES is 64, four entries a die. At 80 a die never uses its fifth entry, since it holds at most four units at once (two drained units that wait for their completion report and two staged in its channel's two slots), so 16 entries were logic without a function. The open question at 64 is settled in the interface specification (Tracker rules): a lookup that only waits holds nothing, and each die has a turn that serves two waiting intakes in the order in which they first waited. The flow's synthesis of the second freeze gives 65,971 cells, against 70,210 at 80 entries.
+For the second pass TRACKER_ENTRIES is 64, four entries a die. At 80 a die never uses its fifth entry, since it holds at most four units at once (two drained units that wait for their completion report and two staged in its channel's two slots), so 16 entries were logic without a function. The open question at 64 is settled in the interface specification (Tracker rules): a lookup that only waits holds nothing, and each die has a turn that serves two waiting intakes in the order in which they first waited. The flow's synthesis of the second freeze gives 65,945 cells, against 70,210 at 80 entries.
 
 Memories
 --------
@@ -484,7 +484,7 @@ RTL freeze
 
 The RTL was first frozen at commit 1999e13, whose netlist the first and second layout passes carry (runs route-3 to final-6). It is frozen again at commit 3af007b, at 64 tracker entries, after the changes that the review of those passes called for: the tracker size, the die turn for two waiting intakes, the removed commit failure, the framing of sectors by count, the drop count of a late sector header, and the clock gates of the register groups that hold between loads. From a freeze on, a change to rtl/ needs a reason from a report, a review or a failing test, written in its commit.
 
-The outline follows from the frozen netlist. The flow's synthesis of 3af007b gives 9,556 um2 of standard cells, and the 26 macros take 34,430 um2, together 43,986 um2. At 58% starting utilization the core must hold 43,986 / 0.58 = 75,838 um2. The core height is kept to whole groups of eight rows (2.16 um), so that the north bank row has its pins on the M4 tracks: 104 groups give 224.64 um, the nearest to a 3:2 core of that area. The width is then 75,838 / 224.64 = 337.60 um, rounded up to whole sites, 337.608 um (6,252 sites). The core is 337.608 x 224.64 um (75,840 um2, 3:2 within 0.2%), and with the 2.16 um margin on every side the die is 341.928 x 228.96 um, or 78,288 um2. The floorplan stage places this outline as fixed figures, so that the outline, the macros and the pins no longer move with a new synthesis, and it stops when a netlist fills more than 58% of the core. The locked die-area goal (at most 80,761 um2, from the first freeze) stands as a ceiling until it is brought to this outline.
+The outline follows from the frozen netlist. The flow's synthesis of 3af007b gives 65,945 standard cells of 10,275 um2 (by the cells' LEF sizes, as the floorplan stage counts them), and the 26 macros take 34,430 um2, together 44,705 um2. At 58% starting utilization the core must hold 44,705 / 0.58 = 77,078 um2, which at 3:2 is 340.0 x 226.7 um. The core height is kept to whole groups of eight rows (2.16 um), so that the north bank row has its pins on the M4 tracks: the nearest is 105 groups, 226.8 um. The width is then 77,078 / 226.8 = 339.85 um, rounded up to whole sites, 339.876 um (6,294 sites). The core is 339.876 x 226.8 um (77,084 um2, 3:2 within 0.1%), and with the 2.16 um margin on every side the die is 344.196 x 231.12 um, or 79,551 um2. The floorplan stage places this outline as fixed figures, so that the outline, the macros and the pins no longer move with a new synthesis, and it stops when a netlist fills more than 58% of the core. The locked die-area goal (at most 80,761 um2, from the first freeze) stands as a ceiling until it is brought to this outline.
 
 Second layout pass
 ------------------

@@ -17,13 +17,13 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Outline, fixed at the second RTL freeze (Design plan, RTL freeze): the core
-# is 337.608 x 224.64 um, 3:2 at 58% of the frozen netlist's cells and macros.
+# is 339.876 x 226.8 um, 3:2 at 58% of the frozen netlist's cells and macros.
 # Its height is a whole number of eight rows (2.16 um), so that a bank flush
 # with the north edge also has its pins on the 0.048 um M4 tracks.
 set site_w 0.054
 set row_h 0.27
-set core_w 337.608
-set core_h 224.64
+set core_w 339.876
+set core_h 226.8
 set margin 2.16
 set die_w [expr {$core_w + 2 * $margin}]
 set die_h [expr {$core_h + 2 * $margin}]
