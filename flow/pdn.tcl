@@ -112,6 +112,82 @@ proc near_any {name x1 y1 x2 y2 space} {
   return 0
 }
 
+# Stacks clear of macro pins. Pins and rows have different pitches, so along
+# a pin edge some channel rails run within a track of a pin, and their stacks
+# just outside the edge leave the router too little M4 to reach it. It then
+# drops onto the pin from M5 and pads the stub for minimum area into the
+# macro's obstruction. Every stack with metal on M3 to M7 within 0.5 um of a
+# signal pin along the pin's layer, or one track across it, is removed.
+set clear_along [expr {round(0.5 * $dbu)}]
+set clear_across [expr {round(0.048 * $dbu)}]
+set pin_boxes {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    set layer [[lindex [[lindex [$mterm getMPins] 0] getGeometry] 0] getTechLayer]
+    if {[$layer getDirection] eq "HORIZONTAL"} {
+      lassign [list $clear_along $clear_across] dx dy
+    } else {
+      lassign [list $clear_across $clear_along] dx dy
+    }
+    set box [$iterm getBBox]
+    add_to_buckets pin_boxes [list [expr {[$box xMin] - $dx}] [expr {[$box yMin] - $dy}] \
+      [expr {[$box xMax] + $dx}] [expr {[$box yMax] + $dy}]]
+  }
+}
+
+proc routing_level {shape} {
+  set layer [$shape getTechLayer]
+  expr {[$layer getType] eq "ROUTING" ? [$layer getRoutingLevel] : 0}
+}
+
+set crowding {}
+foreach net_name {VDD VSS} {
+  foreach wire [[$block findNet $net_name] getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia]} continue
+      foreach shape [$box getViaBoxes] {
+        set level [routing_level $shape]
+        if {$level >= 3 && $level <= 7
+            && [near_any pin_boxes [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] 0]} {
+          dict set crowding [$box getViaXY] 1
+          break
+        }
+      }
+    }
+  }
+}
+
+# Every via of those stacks above the rails, and the M5 and M6 fill at them
+set removed {}
+set footprints {}
+foreach net_name {VDD VSS} {
+  foreach wire [[$block findNet $net_name] getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia] || ![dict exists $crowding [$box getViaXY]]} continue
+      if {1 in [lmap shape [$box getViaBoxes] { routing_level $shape }]} continue
+      lappend removed $box
+      add_to_buckets footprints [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+}
+foreach net_name {VDD VSS} {
+  foreach wire [[$block findNet $net_name] getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia] || [$box getWireShapeType] ne "DRCFILL"} continue
+      if {[near_any footprints [$box xMin] [$box yMin] [$box xMax] [$box yMax] 0]} {
+        lappend removed $box
+      }
+    }
+  }
+}
+foreach box $removed {
+  odb::dbSBox_destroy $box
+}
+puts "pdn: [dict size $crowding] stacks removed beside macro pins"
+
 # Rails, M9 straps, and the M8 and V8 shapes of every stack, by net
 set rails {}
 foreach net_name {VDD VSS} {
