@@ -3,17 +3,23 @@ Protocol model
 
 The die-order, slot and tracker rules are the block's protocol, so we
 model-checked them with Murphi before the tracker and sequencer RTL was
-written. There are two models in ``model/``. ``messages.m`` runs the
+written. There are three models in ``model/``. ``messages.m`` runs the
 protocol one message at a time: headers, sectors, commits, channel drains
 and status reports, each an atomic step in any order. ``tracker.m`` runs the
 tracker pipeline one clock cycle at a time, with the lookup, commit and
-completion ports as registered stages. Both are checked with rumur (Debian
-package ``rumur``, version 2025.02.02), which turns a model into a C
-program that we compile with ``cc -O2 -mcx16`` and run on 4 threads.
+completion ports as registered stages. ``entry_wait.m`` runs one die's
+tracker group, both intakes and the die's channel cycle by cycle, with the
+intake states and the key, hold and result registers of the RTL, to check
+how two intakes that want one die take turns. All three are checked with
+rumur (Debian package ``rumur``, version 2025.02.02), which turns a model
+into a C program that we compile with ``cc -O2 -mcx16`` and run on 4
+threads.
 
-``make model`` runs both models with the rules as proposed below and fails
-if a run finds an error or takes longer than five minutes.
-``make model-counterexamples`` switches each rule change back to the
+``make model`` runs the models with the rules as proposed below and fails
+if a run finds an error or takes longer than five minutes. Its last two
+runs put the first hold rule back into the entry wait model, and they pass
+only if the run finds the lock of finding 5 again. ``make
+model-counterexamples`` switches each earlier rule change back to the
 wording it replaced and passes only if every run finds its counterexample
 again. Both write their models, verifiers and logs to ``build/model/``, and
 neither runs in CI.
@@ -33,9 +39,11 @@ CRC in any sector, a plane-page of a unit owned by the other stream and an
 index past the end of the unit. The message model adds a new word line
 inside the stream's own open unit and a die outside the die map. The
 tracker model adds a unit that the read-back stream opens on a die the host
-is feeding.
+is feeding, and the entry wait model a plane-page sent ahead of die
+order.
 
-The checks are the same in both models.
+The checks are the same in all three models, except where the table names
+one.
 
 ============= ==============================================================
 Property      How it is checked
@@ -55,6 +63,15 @@ Deadlock      rumur's stuttering deadlock check, and a liveness property:
               from every reachable state the workload can finish with the
               tracker empty, no slot owned and no report queued. The model
               then restarts.
+Bound         Entry wait model only. An intake may lose at most one lookup
+              that waits while an entry of the die is free and the other
+              intake has nothing past a passing lookup. Once an entry is due
+              to an intake, its lookup must pass or fail within three
+              cycles. An entry is due to a waiting intake when it has the
+              die's turn and an entry is free, or when two entries have
+              freed since its first waiting lookup, in both cases only
+              while the other intake has no plane-page between a passing
+              lookup and its commit or drop.
 ============= ==============================================================
 
 Message model
@@ -69,6 +86,15 @@ unit C on die 1 from the read-back stream. Die 0 therefore changes streams
 and both streams compete for the channel's two slots. The host stream may
 also send one configuration packet, valid or not, at any point. The
 channel's ready may stay low for any number of steps.
+
+The message model has the die's turn from finding 5. A lookup that waits,
+for a free entry or for the other stream, takes the turn of its die if the
+turn is free, and the stream gives it up with its first lookup of the die
+that passes or fails. The other stream's lookups of that die wait while the
+turn is held. Because steps are atomic, this checks that the turn cannot
+deadlock against configuration, reports and slots on two dies, but it
+cannot show a lock that depends on cycle timing. The entry wait model
+covers that.
 
 The message model leaves out the following:
 
@@ -111,49 +137,128 @@ lookup. Any longer gap is also reached, so the real timings are included.
 
 The tracker model leaves out the slot manager's details (slots are a count
 with the cap and round robin), status reports, configuration and per-entry
-settings.
+settings. Its hold covers only a plane-page past a passing lookup, as
+finding 1 proposed, and it has no turn. The first RTL raised the hold for
+the whole LOOKUP state, which this model cannot show (finding 5).
+
+Entry wait model
+----------------
+
+``entry_wait.m`` follows the RTL register by register for one die. Each
+intake moves through IDLE, CHECK, LOOKUP, CLAIM, FILL, COMMIT, RESOLVE and
+DROP. A key goes out in CHECK or COMMIT, the tracker group searches in the
+next cycle on the table as it was at the start of that cycle, and the result
+is back in the cycle after. A waiting intake therefore looks up again every
+three cycles. Each intake's hold flag reaches the other port's search one
+cycle late, as in the RTL, and a passing lookup is also covered by the
+group's own copy of its result in the cycle in between. The die's turn is a
+register of the group. The channel holds two slots, and the sequencer holds
+up to two completions of plane-pages that have left the channel, so with
+four entries a die the die can fill with no entry open. Completions free
+entries in commit order.
+
+The sender sends the host's units and then the read-back stream's, all on
+die 0, in die order, and resends a plane-page once it has read its report.
+Its faults are a bad CRC on a plane-page's last beat, a plane-page sent
+ahead of die order (the stream's own next plane-page while the other stream
+still has one to deliver) and, with two plane-pages a unit, the last
+plane-page of a unit of the other stream. A plane-page ends one cycle after
+its slot at the earliest, and any longer gap is also reached.
+
+The smallest case is one entry a die (``TRACKER_ENTRIES`` = 16), units of
+one plane-page (one plane, SLC), two host units, one read-back unit and one
+bad CRC. The wait rule sees only whether the die has a free entry and
+whether one is open, so a die whose one entry is staged is the same case as
+a die whose four entries are. We run it at four entries a die as well.
+
+The entry wait model leaves out the following:
+
+* Other dies and channels. The turn belongs to one die, and a waiting
+  intake only looks up its own die.
+* Configuration, BIST and reset.
+* The status queue. An intake's report never waits for room, and a
+  completion may come any time after its plane-page has left the channel.
+* Sector beats, CRC values and data, and TLC units.
+* The other four slots of the buffer. Only the channel's cap of two is
+  modelled.
+* The sequencer's pace. Completions can come in consecutive cycles, which
+  is faster than the sequencer and only adds cases.
+
+Besides the checks in the table, the entry wait model asserts that a commit
+always passes, that the two intakes never commit to the die in one cycle and
+that the turn is only held by an intake that is waiting for the die.
 
 Results
 -------
 
-All runs were made with ``make model`` and ``make model-counterexamples``.
-Times are the verifier's wall-clock time on 4 threads, liveness pass
-included.
+The figures come from one run of ``make model`` and one of ``make
+model-counterexamples`` on the models as they are now, with the die's turn
+in the message and entry wait models. Times are the verifier's wall-clock
+time on 4 threads, liveness pass included. The whole ``make model`` took 12
+minutes.
 
-============================== ================================= ============ ======
-Run                            Settings                          States       Time
-============================== ================================= ============ ======
-messages                       2 entries a die, 1 fault          812,799      41 s
-messages_one_entry             1 entry a die, 1 fault            633,857      33 s
-messages_two_faults            2 entries a die, 2 faults,        12,770,169   124 s
-                               no liveness pass
-tracker                        2 entries a die, 2 faults         318,776      90 s
-tracker_one_entry              1 entry a die, 2 faults           182,248      54 s
-============================== ================================= ============ ======
+================================ =================================== ============ ======
+Run                              Settings                            States       Time
+================================ =================================== ============ ======
+messages                         2 entries a die, 1 fault            855,725      53 s
+messages_one_entry               1 entry a die, 1 fault              678,018      39 s
+messages_two_faults              2 entries a die, 2 faults,          13,603,000   167 s
+                                 no liveness pass
+tracker                          2 entries a die, 2 faults           318,776      117 s
+tracker_one_entry                1 entry a die, 2 faults             182,248      59 s
+entry_wait                       1 entry a die, 1 plane-page a       1,046        0 s
+                                 unit, 2 + 1 units, 1 fault
+entry_wait_two_faults            as entry_wait, 2 + 2 units,         7,421        1 s
+                                 2 faults
+entry_wait_two_planes            2 entries, 2 plane-pages a unit,    67,275       43 s
+                                 3 + 1 units, 1 fault
+entry_wait_two_planes_two_faults as entry_wait_two_planes,           767,135      40 s
+                                 2 faults, no liveness pass
+entry_wait_four                  4 entries, 1 plane-page a unit,     39,443       15 s
+                                 5 + 1 units, 1 fault
+entry_wait_four_two_planes       as entry_wait_four, 2 plane-pages   813,934      46 s
+                                 a unit, no liveness pass
+================================ =================================== ============ ======
 
 With two faults the liveness pass of the message model had not finished
 after ten minutes on one thread, so that run checks every invariant and the
-deadlock check but not liveness.
+deadlock check but not liveness. The larger entry wait runs leave out the
+liveness pass for the same reason. Their state search takes under a minute,
+and the liveness pass of ``entry_wait_four_two_planes`` had not finished
+after eight minutes. The bounds still catch a waiting intake that is never
+served while an entry is free or due to it.
+
+A run of ``messages`` with the turn left out (``DIE_TURN=0``) gives 812,799
+states, the count of the first record, so the switch leaves the rest of the
+model as it was.
 
 Each counterexample run puts one rule back as it was first written. Each one
-finds its error in under a second.
+finds its error in under a second. The two ``entry_wait_first_hold`` runs
+are part of ``make model``, the others of ``make model-counterexamples``.
 
-====================== ====================== ===============================================
-Run                    Rule put back          Error found
-====================== ====================== ===============================================
-messages_handover      finding 1              correct plane-page refused as an order violation
-tracker_handover       finding 1              correct plane-page refused as an order violation
-messages_index_range   finding 2              faulty plane-page stored
-tracker_index_range    finding 2              faulty plane-page stored
-messages_entry_wait    finding 3, 1 entry     deadlock
-tracker_entry_wait     finding 3, 1 entry     deadlock
-messages_unit_order    finding 4 as a check   unit stored ahead of an earlier unit
-tracker_own_commit     no hold after commit   correct plane-page refused as an order violation
-====================== ====================== ===============================================
+========================== ========================= ===============================================
+Run                        Rule put back             Error found
+========================== ========================= ===============================================
+messages_handover          finding 1                 correct plane-page refused as an order violation
+tracker_handover           finding 1                 correct plane-page refused as an order violation
+messages_index_range       finding 2                 faulty plane-page stored
+tracker_index_range        finding 2                 faulty plane-page stored
+messages_entry_wait        finding 3, 1 entry        deadlock
+tracker_entry_wait         finding 3, 1 entry        deadlock
+messages_unit_order        finding 4 as a check      unit stored ahead of an earlier unit
+tracker_own_commit         no hold after commit      correct plane-page refused as an order violation
+entry_wait_first_hold      finding 5, 1 entry        waiting lookup served
+entry_wait_first_hold_four finding 5, 4 entries      waiting lookup served
+entry_wait_no_turn         finding 5 without turn,   served by the second entry freed
+                           2 + 2 units, 2 faults
+========================== ========================= ===============================================
 
-The last run removes the intake's hold after its own commit and finds the
-failure of design review finding DR-1, which shows that the pipeline model
-can see it.
+The ``tracker_own_commit`` run removes the intake's hold after its own
+commit and finds the failure of design review finding DR-1, which shows that
+the pipeline model can see it. The two ``entry_wait_first_hold`` runs keep
+the sender in die order (``EARLY_HEADERS=0``), so a correct sender with one
+bad CRC is enough to lock the block. Either of the two bound messages counts
+for them.
 
 Findings
 --------
@@ -202,6 +307,131 @@ Findings
    units of one die does not. The rules do not promise it, so this is not a
    fault in them, but the specification must say so (see decision 1).
 
+5. **Two intakes that wait for one full die can hold each other off for
+   good.** The RTL up to commit 67c8d6a raised an intake's hold flag for
+   its whole LOOKUP state, so a lookup that only waited for a free entry
+   held the die too.
+   A waiting intake looks up again every three cycles (CHECK and two LOOKUP
+   cycles), and a search sees the other intake's flag of the cycle before.
+   When both intakes wait for one die and their CHECK cycles are one or two
+   cycles apart (modulo 3), every search finds the other intake in LOOKUP,
+   and both wait for ever, also after entries have freed. When they are a
+   multiple of three cycles apart, the two searches fall in one cycle, the
+   read-back waits by the same-cycle rule and the host passes. A sender
+   that keeps die order gets there after one bad CRC, as in the trace
+   below. The host's unit A is dropped and the host goes on with X. Once X
+   has been delivered the read-back stream may open B, and the host
+   resends A when it reads the report, so both first plane-pages wait for
+   the entry that X holds. The tracker pipeline model could not see this, because it holds
+   a die only for a plane-page past a passing lookup, which is what finding
+   1 proposed. The specification now gives each die a turn (interface
+   specification, Tracker rules). A lookup that waits holds nothing, the
+   first intake whose lookup of the die waits takes the die's turn, and the
+   other intake's lookups of the die wait until the holder's lookup passes
+   or fails. With the turn every entry wait run passes, and both bounds are
+   tight (LOST_BOUND = 1 and LATE_BOUND = 2 each fail in the two-plane
+   run). Without the turn, with only the hold moved to the passing result,
+   the lock is gone, but a read-back stream that sends two units ahead of
+   die order overtakes a waiting host twice, so the wait is no longer
+   bounded by the entries that free (run ``entry_wait_no_turn``).
+
+   The trace is from ``entry_wait_first_hold`` run on one thread
+   (``FIRST_HOLD=1 DIE_TURN=0 EARLY_HEADERS=0``, 286 states). It has one
+   entry a die (``TRACKER_ENTRIES`` = 16), one plane, SLC and 4 KB pages,
+   so a unit is one plane-page of one sector. A is WL 0x010 and X is WL 0x020 from the
+   host, and B is WL 0x030 from the read-back stream, all on die 0.
+   ``ch0_ready`` is low until cycle 16 and ``st_ready`` stays high. The
+   states are the intakes' states during the cycle.
+
+   .. list-table::
+      :header-rows: 1
+      :widths: 6 30 30 34
+
+      * - cycle
+        - host intake
+        - read-back intake
+        - tracker and channel 0
+      * - 1
+        - IDLE, first header of A
+        - IDLE
+        - die 0 empty
+      * - 2
+        - CHECK, key A
+        -
+        -
+      * - 3
+        - LOOKUP
+        -
+        - search A: no entry, entry free, pass
+      * - 4
+        - LOOKUP, result pass
+        -
+        -
+      * - 5
+        - CLAIM, slot granted
+        -
+        -
+      * - 6
+        - FILL, last beat of A with a bad CRC, CRC error report, slot
+          released
+        -
+        -
+      * - 7
+        - IDLE, first header of X
+        -
+        -
+      * - 8 to 10
+        - CHECK and LOOKUP, result pass
+        -
+        - search X: pass
+      * - 11 to 12
+        - CLAIM, FILL, last beat of X with a good CRC
+        -
+        -
+      * - 13
+        - COMMIT, commit key
+        -
+        -
+      * - 14
+        - RESOLVE
+        -
+        - X's commit takes the only entry
+      * - 15
+        - RESOLVE, result, X joins the channel queue
+        - IDLE, first header of B
+        - the sender reads A's CRC error report
+      * - 16
+        - IDLE, resent first header of A
+        - CHECK, key B
+        - ``ch0_ready`` high, X leaves the channel
+      * - 17
+        - CHECK, key A
+        - LOOKUP
+        - search B: no entry free and none open, wait. X's completion
+          frees the entry at the end of the cycle.
+      * - 18
+        - LOOKUP
+        - LOOKUP, result wait
+        - search A: the entry is free, but the read-back flag of cycle 17
+          is up, wait
+      * - 19
+        - LOOKUP, result wait
+        - CHECK, key B
+        -
+      * - 20
+        - CHECK, key A
+        - LOOKUP
+        - search B: the host flag of cycle 19 is up, wait
+      * - 21
+        - LOOKUP
+        - LOOKUP, result wait
+        - search A: the read-back flag of cycle 20 is up, wait. The host
+          has lost two lookups with the entry free, and the bound fails.
+      * - 22 on
+        - as from cycle 19, every three cycles
+        - as from cycle 19
+        - entry free, ``hw_ready`` and ``rb_ready`` low, no report
+
 Decisions for the specification
 -------------------------------
 
@@ -231,8 +461,10 @@ Decisions for the specification
    so an entry's settings always equal the global ones. The specification
    can keep per-entry settings as a safeguard or drop them.
 7. Under finding 1 the commit's re-check and the same-cycle commit rule are
-   never reached by any sender. The specification should say whether the
-   RTL keeps them as a safeguard. If it does, coverage will show them unhit.
+   never reached by any sender. The specification now says that a commit
+   always passes, and the RTL has no outcome for a refused commit. The
+   message and entry wait models assert that a commit passes, and the entry
+   wait model that the two intakes never commit to one die in one cycle.
 8. A faulty plane-page that looks like correct traffic opens a unit that
    holds its entry until the sender completes it, and there is no timeout.
 9. With the status stream's ready low, a full queue holds completions and
@@ -311,3 +543,23 @@ by its plane.
    plane-page is held until the host's commit is visible and then refused
    with one order-violation report, and after the host's unit completes the
    resent read-back unit is accepted.
+
+8. **Two intakes wait for one full die** (finding 5). With
+   ``TRACKER_ENTRIES`` = 16, configure 1 plane and 4 KB pages and hold
+   ``ch0_ready`` low. The host sends SLC WL 0x010 on die 0 with a bad CRC in
+   its trailer, then WL 0x020 on die 0. Once WL 0x020 is committed, the
+   read-back stream sends the first header of WL 0x030 on die 0, and k
+   cycles later the host resends WL 0x010. Raise ``ch0_ready`` once both
+   headers have been taken. There is one run for each k from 0 to 5.
+   Expected: a CRC error report for WL 0x010, then unit-complete reports
+   for WL 0x020 and for both waiting units. The unit whose lookup waited
+   first goes first, which is the host at k = 0, where both first wait in
+   one cycle, and the read-back unit for every other k. Under the first
+   hold rule ``hw_ready`` and ``rb_ready`` stay low for good after the WL
+   0x020 report for k = 1, 2, 4 and 5. A simulation of this sequence on the
+   RTL of commit 67c8d6a (first rule) and of commits 7a32294 and 3af007b
+   (die turn) gave exactly these outcomes. Repeat at ``TRACKER_ENTRIES`` =
+   64. There die 0 fills
+   only when two of its units have left the channel and their completions
+   wait in the sequencer behind a full status queue (``st_ready`` low), and
+   two more units are staged behind ``ch0_ready`` low.

@@ -1,7 +1,7 @@
 #!/bin/sh
 # Translate, compile and run one protocol model.
 # usage: check.sh BUILD_DIR NAME MODEL EXPECT [CONSTANT=VALUE | no-liveness] ...
-# EXPECT is "pass", or the error message that the run must end with.
+# EXPECT is "pass", or the error message that the run must end with (alternatives split by |).
 set -u
 
 build=$1
@@ -50,10 +50,16 @@ if [ "$expect" = pass ]; then
   echo "$name: FAIL, ${found:-exit $status}, see $build/$name.log"
   exit 1
 fi
-case $found in
-*"$expect"*)
-  echo "$name: counterexample as expected ($expect), $states states, $seconds s"
-  exit 0;;
-esac
+old_ifs=$IFS
+IFS='|'
+for message in $expect; do
+  case $found in
+  *"$message"*)
+    IFS=$old_ifs
+    echo "$name: counterexample as expected ($message), $states states, $seconds s"
+    exit 0;;
+  esac
+done
+IFS=$old_ifs
 echo "$name: FAIL, expected \"$expect\", got \"${found:-exit $status}\", see $build/$name.log"
 exit 1

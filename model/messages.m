@@ -14,6 +14,7 @@ const
   HOLD_SAME_DIE: 1;
   HIT_NEEDS_OPEN: 1;
   WAIT_NEEDS_PASS: 1;
+  DIE_TURN: 1;
 
   -- 1 also asks for word-line order across the units of a die
   STRICT_UNIT_ORDER: 0;
@@ -96,6 +97,8 @@ var
   tracker: array [die_t] of array [entry_t] of entry_state_t;
   status: array [0..STATUS_DEPTH - 1] of report_t;
   status_count: depth_t;
+  turn_valid: array [die_t] of boolean;
+  turn_owner: array [die_t] of stream_t;
 
   -- sender
   send_state: array [die_t] of array [position_t] of send_state_t;
@@ -205,6 +208,16 @@ begin
          | stream[s].phase = COMMIT | stream[s].phase = REPORT;
 end;
 
+function Looks(s: stream_t): boolean;
+begin
+  return stream[s].kind != CONFIG & stream[s].kind != MAP_FAULT;
+end;
+
+function TurnBlocks(s: stream_t; d: die_t): boolean;
+begin
+  return DIE_TURN = 1 & turn_valid[d] & turn_owner[d] != s;
+end;
+
 function Decide(s: stream_t): decision_t;
 var result: lookup_t;
 begin
@@ -212,6 +225,7 @@ begin
   if stream[s].kind = CONFIG then return TAKE_CONFIG; end;
   if stream[s].kind = MAP_FAULT then return UNMAPPED; end;
   if HOLD_SAME_DIE = 1 & InFlight(Other(s), stream[s].die) then return HOLD; end;
+  if TurnBlocks(s, stream[s].die) then return HOLD; end;
 
   result := Lookup(s, stream[s].die, stream[s].unit, stream[s].index);
   if result = MISS_WAIT then return HOLD; end;
@@ -359,6 +373,8 @@ begin
   undefine status;
   status_count := 0;
   for d: die_t do
+    turn_valid[d] := false;
+    undefine turn_owner[d];
     stored_units[d] := 0;
     undefine loading[d];
     for p: position_t do
@@ -501,10 +517,26 @@ end;
 -- intake
 
 ruleset s: stream_t do
+  -- the first lookup of a die that waits takes the die's turn
+  rule "lookup waits"
+    DIE_TURN = 1 & stream[s].phase = HEADER & Looks(s) & Decide(s) = HOLD
+    & !(s = READBACK & stream[HOST].phase = CONFIG_HOLD) & !turn_valid[stream[s].die]
+  ==>
+  begin
+    turn_valid[stream[s].die] := true;
+    turn_owner[stream[s].die] := s;
+  end;
+
   rule "first header"
     stream[s].phase = HEADER & Decide(s) != HOLD
   ==>
   begin
+    if Looks(s) then
+      if turn_valid[stream[s].die] & turn_owner[stream[s].die] = s then
+        turn_valid[stream[s].die] := false;
+        undefine turn_owner[stream[s].die];
+      end;
+    end;
     switch Decide(s)
     case TAKE_CONFIG:
       stream[s].phase := CONFIG_HOLD;
@@ -581,6 +613,7 @@ ruleset s: stream_t do
   var result: lookup_t;
   begin
     result := Lookup(s, stream[s].die, stream[s].unit, stream[s].index);
+    assert HOLD_SAME_DIE = 0 | result = HIT_PASS | result = MISS_PASS "commit refused";
     if result = HIT_PASS | result = MISS_PASS then
       Store(s);
       ClearStream(s);
@@ -715,6 +748,11 @@ invariant "entry owner"
 
 invariant "channel cap"
   OwnedSlots() <= CHANNEL_CAP;
+
+invariant "turn held by a waiting stream"
+  forall d: die_t do
+    turn_valid[d] -> (stream[turn_owner[d]].phase = HEADER & stream[turn_owner[d]].die = d)
+  end;
 
 invariant "slot holders"
   forall k: slot_t do
