@@ -14,6 +14,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/back.mk
 include flow/checks.mk
+include flow/views.mk
 include model/model.mk
 
 # Bench, coverage and mutants on the RTL
@@ -61,4 +62,4 @@ signoff: flow
 own-checks: back-checks virus-ratio test-back-checks test-check-floorplan
 
 clean:
-	rm -rf build/flow build/signoff
+	rm -rf build/flow build/signoff build/views

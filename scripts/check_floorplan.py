@@ -6,6 +6,7 @@ import os
 import re
 import sys
 from pathlib import Path
+from lef_sizes import lef_sizes
 
 parser = argparse.ArgumentParser(description=__doc__)
 parser.add_argument("def_file", help="placed (or later) DEF of pag")
@@ -28,15 +29,7 @@ def check(ok, text):
 
 
 # Cell and macro sizes from the kit's LEF files
-sizes = {}
-for lef in Path(args.lef_dir).glob("*.lef"):
-    macro = None
-    for line in lef.read_text(errors="replace").splitlines():
-        words = line.split()
-        if words[:1] == ["MACRO"]:
-            macro = words[1]
-        elif words[:1] == ["SIZE"] and macro:
-            sizes[macro] = (float(words[1]), float(words[3]))
+sizes = lef_sizes(args.lef_dir)
 
 text = Path(args.def_file).read_text()
 units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text)[1])
