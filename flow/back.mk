@@ -30,10 +30,16 @@ export SDC_SHIFT ?= constraints/pag_shift.sdc
 export SDC_MBIST ?= constraints/pag_mbist.sdc
 export PLATFORM_DIR FLOW_BUILD PLACED_STAGE BACK_THREADS ROUTE_THREADS
 
-# Cells that repair may not add (weak and scan-less cells), and the hold
-# buffers that it may, which the first pattern would bar
+# Cells that repair may not add (weak and scan-less cells), and the delay
+# cells that the first pattern bars too, freed for hold repair alone
 export BACK_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*
 export HOLD_CELLS ?= HB*_ASAP7*
+
+# Nets that test_mode and scan_en hold constant: the slew (in percent of each
+# pin's limit) that their own repair keeps in hand at placement, clock tree,
+# global route and ECO. On final-5 the slew on these nets grew by 15% from the
+# global routes to extraction.
+export TEST_NET_SLEW_MARGIN ?= 20
 
 # Clock tree: times in ps, as the libraries have them. SLVT buffers: with LVT
 # the latest arrival at SS was 413 ps against the 380 ps insertion limit; SLVT
@@ -80,11 +86,11 @@ define back_stage
 endef
 
 back_hooks = $(wildcard tools/hooks/*.tcl)
-inputs_4_cts = flow/cts.tcl flow/back.mk $(back_hooks) $(back_sdc) $(FLOW_BUILD)/$(PLACED_STAGE).odb
-inputs_5_1_grt = flow/route.tcl flow/back.mk $(back_hooks) $(back_sdc) $(FLOW_BUILD)/4_cts.odb
-inputs_5_2_route = flow/route.tcl flow/back.mk $(back_hooks) $(back_sdc) $(FLOW_BUILD)/5_1_grt.odb
-inputs_5_3_eco = flow/eco.tcl flow/back.mk $(back_hooks) $(back_sdc) $(FLOW_BUILD)/5_2_route.odb
-inputs_6_final = flow/finish.tcl flow/back.mk $(back_sdc) $(FLOW_BUILD)/5_3_eco.odb
+inputs_4_cts = flow/cts.tcl flow/test_net_slew.tcl flow/back.mk $(back_hooks) $(back_sdc) $(FLOW_BUILD)/$(PLACED_STAGE).odb
+inputs_5_1_grt = flow/route.tcl flow/test_net_slew.tcl flow/back.mk $(back_hooks) $(back_sdc) $(FLOW_BUILD)/4_cts.odb
+inputs_5_2_route = flow/route.tcl flow/test_net_slew.tcl flow/back.mk $(back_hooks) $(back_sdc) $(FLOW_BUILD)/5_1_grt.odb
+inputs_5_3_eco = flow/eco.tcl flow/test_net_slew.tcl flow/back.mk $(back_hooks) $(back_sdc) $(FLOW_BUILD)/5_2_route.odb
+inputs_6_final = flow/finish.tcl flow/test_net_slew.tcl flow/back.mk $(back_sdc) $(FLOW_BUILD)/5_3_eco.odb
 inputs_6_gds = flow/gds.py flow/back.mk $(FLOW_BUILD)/6_final.def
 
 $(FLOW_BUILD)/hash/4_cts.sha: $(FLOW_BUILD)/$(PLACED_STAGE).odb

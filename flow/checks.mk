@@ -71,4 +71,11 @@ test-xprop:
 test-scan-shift:
 	$(call expect_failure,scan_shift,$(PYTHON) scripts/scan_shift.py tests/cases/scan_shift/pag_crossed.v --chains tests/cases/scan_shift/chains.rpt --work $(FLOW_BUILD)/scan_shift_case)
 
-test-back-checks: test-clock-report test-vt-share test-virus-ratio test-xprop test-scan-shift
+# The stages run the test-net slew check on their own databases. Its case is a
+# small netlist in which a delay cell drives the test enables of 48 clock gates.
+.PHONY: test-test-net-slew
+test-test-net-slew:
+	@mkdir -p $(back_logs)
+	$(call expect_failure,test_net_slew,$(PNR) -exit tests/cases/test_net_slew/check.tcl > $(back_logs)/test_net_slew_case.log 2>&1)
+
+test-back-checks: test-clock-report test-vt-share test-virus-ratio test-xprop test-scan-shift test-test-net-slew

@@ -29,7 +29,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 
 set_dont_use $::env(BACK_DONT_USE)
-unset_dont_use $::env(HOLD_CELLS)
+source flow/test_net_slew.tcl
 
 # Clock source of a net: the net at the end of its chain of buffers and
 # inverters, whether a gate stood on the way, and how many inverters
@@ -208,7 +208,14 @@ report_worst_slack -max
 report_worst_slack -min
 
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+
+# The delay cells serve hold repair alone. Freed for the other repairs, they
+# took the place of buffers on nets that no mode times (final-5).
+unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+set_dont_use $::env(HOLD_CELLS)
+
+repair_test_nets $::env(TEST_NET_SLEW_MARGIN)
 detailed_placement
 check_placement
 estimate_parasitics -placement
@@ -230,5 +237,6 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_design_area
+check_test_net_slew cts
 write_db $build/4_cts.odb
 write_def $build/4_cts.def

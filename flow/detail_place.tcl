@@ -18,33 +18,10 @@ buffer_ports -inputs -outputs
 repair_design -case_ports
 repair_timing -setup
 
-# The trees of scan_en and test_mode carry a constant in every mode, so no
-# later repair times them, and sizing for area shrank their cells to the
-# smallest allowed: in run final-5 a delay cell drove test_mode to the clock
-# gates with 523 ps of slew at SS, against the 320 ps limit. Their cells keep
-# the sizes that repair_design gave them here.
-proc constant_tree {net} {
-  set cells {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    set cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
-    if {$cell eq "" || !([get_property $cell is_buffer] || [get_property $cell is_inverter])} continue
-    lappend cells $inst
-    foreach output [$inst getITerms] {
-      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-        lappend cells {*}[constant_tree [$output getNet]]
-      }
-    }
-  }
-  return $cells
-}
-set block [ord::get_db_block]
-foreach port {scan_en test_mode} {
-  set cells [constant_tree [[$block findBTerm $port] getNet]]
-  foreach inst $cells { $inst setDoNotTouch 1 }
-  puts "kept [llength $cells] cells of the $port tree from resizing"
-}
+# The nets that scan_en and test_mode hold constant get buffer trees of
+# their own, after the sizing for area in repair_timing.
+source flow/test_net_slew.tcl
+repair_test_nets $::env(TEST_NET_SLEW_MARGIN)
 
 detailed_placement
 improve_placement
@@ -53,6 +30,7 @@ check_placement
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns
+check_test_net_slew place
 
 write_db $build/3_place.odb
 write_def $build/3_place.def

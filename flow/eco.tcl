@@ -27,7 +27,7 @@ set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 set_extraction_rules_file -flow $rules
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(BACK_DONT_USE)
-unset_dont_use $::env(HOLD_CELLS)
+source flow/test_net_slew.tcl
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 foreach {layer adjustment} $::env(GRT_ADJUSTMENT) {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -40,12 +40,19 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   extract_parasitics -ext_model_file $rules -for_timing
   set setup [sta::worst_slack -max]
   set hold [sta::worst_slack -min]
-  puts [format "ECO round %d: worst setup slack %.1f ps, worst hold slack %.1f ps" $round $setup $hold]
-  if {$setup >= 0 && $hold >= 0} break
+  set test_over [llength [lindex [test_net_slews] 5]]
+  puts [format "ECO round %d: worst setup slack %.1f ps, worst hold slack %.1f ps, %d test net pins over the slew limit" \
+    $round $setup $hold $test_over]
+  if {$setup >= 0 && $hold >= 0 && !$test_over} break
 
   global_route -start_incremental
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+  if {$setup < 0 || $hold < 0} {
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+    unset_dont_use $::env(HOLD_CELLS)
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+    set_dont_use $::env(HOLD_CELLS)
+  }
+  if {$test_over} { repair_test_nets $::env(TEST_NET_SLEW_MARGIN) }
   detailed_placement
   global_route -end_incremental
   detailed_route -output_drc $reports/5_3_eco_drc.rpt -verbose 1
@@ -72,3 +79,7 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_design_area
+
+# The database is written before extraction, so it goes again when the check
+# fails, and make then runs the stage anew.
+check_test_net_slew eco [list $build/5_3_eco.odb $build/5_3_eco.def]

@@ -116,3 +116,7 @@ report_checks -path_delay max -group_path_count 5 > $reports/6_final_timing.rpt
 report_checks -path_delay min -group_path_count 5 >> $reports/6_final_timing.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_final_electrical.rpt
 report_design_area
+
+# Written before extraction, as above, so taken away when the check fails
+source flow/test_net_slew.tcl
+check_test_net_slew final [list $build/6_final.odb $build/6_final.def $build/6_final.v $build/6_final.sdc $build/6_final.spef]

@@ -35,7 +35,7 @@ inputs_2_3_pdn = flow/pdn.tcl flow/libraries.tcl $(FLOW_BUILD)/2_2_taps.odb
 inputs_2_4_scan_swap = flow/scan_swap.tcl flow/libraries.tcl $(FLOW_BUILD)/2_3_pdn.odb
 inputs_3_1_global_place = flow/global_place.tcl flow/libraries.tcl $(FLOW_BUILD)/2_4_scan_swap.odb $(front_sdc)
 inputs_3_2_scan_stitch = flow/scan_stitch.tcl flow/libraries.tcl $(FLOW_BUILD)/3_1_global_place.odb
-inputs_3_place = flow/detail_place.tcl flow/libraries.tcl $(FLOW_BUILD)/3_2_scan_stitch.odb $(front_sdc)
+inputs_3_place = flow/detail_place.tcl flow/test_net_slew.tcl flow/libraries.tcl $(FLOW_BUILD)/3_2_scan_stitch.odb $(front_sdc)
 
 # The hash of a stage needs the database of the stage before
 $(FLOW_BUILD)/hash/2_1_floorplan.sha: $(FLOW_BUILD)/synth/pag.v

@@ -30,7 +30,7 @@ set_mode func
 set_extraction_rules_file -flow $::env(PLATFORM_DIR)/rcx_patterns.rules
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(BACK_DONT_USE)
-unset_dont_use $::env(HOLD_CELLS)
+source flow/test_net_slew.tcl
 
 # Signals stay on M1 to M7, since M8 and M9 carry the supply.
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
@@ -49,7 +49,10 @@ if {$step eq "global"} {
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+  unset_dont_use $::env(HOLD_CELLS)
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+  set_dont_use $::env(HOLD_CELLS)
+  repair_test_nets $::env(TEST_NET_SLEW_MARGIN)
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repaired.rpt
   check_placement
@@ -80,6 +83,7 @@ if {$step eq "global"} {
   report_checks -path_delay min -group_path_count 5 >> $reports/5_1_grt_timing.rpt
   report_tns
   report_design_area
+  check_test_net_slew grt
   write_db $build/5_1_grt.odb
   write_def $build/5_1_grt.def
   exit

@@ -3,7 +3,7 @@
 # Run in sta with MODE (func, shift, mbist), CORNER (slow, typical, fast),
 # NETLIST and SPEF (empty for none) set, besides the library and constraint variables of
 # flow/back.mk. Times are in the libraries' unit (ps). Exits with 1 where a
-# limit is broken.
+# limit is broken or a register's clock pin has no arrival.
 
 set mode $::env(MODE)
 set corner $::env(CORNER)
@@ -32,6 +32,44 @@ proc set_max_transition {args} {
 set ::clock_tree_built 1
 read_sdc $::env(SDC_[string toupper $mode])
 set_propagated_clock [all_clocks]
+
+# Clock gates held open
+# The kit's ICG cells pass a rising edge only on their plain CLK to GCLK arc.
+# OpenSTA drops that arc once the condition of a conditional arc holds under
+# case analysis, and the condition of their fall arc holds with ENA or SE at 1.
+# In shift, test_mode and scan_en hold every gate open, so no register behind
+# a gate had an arrival. We then lift the case analysis on the ports in this
+# session. It sets no delay on the clock network, and the sign-off, whose copy
+# of the library drops that condition, times these registers in shift.
+proc held_gates {} {
+  set gates {}
+  foreach lib_cell [get_lib_cells */*] {
+    foreach port [get_lib_pins -of_objects $lib_cell] {
+      if {[get_property $port is_clock] && ![get_property $port is_register_clock]} {
+        dict set gates [get_name $lib_cell] 1
+      }
+    }
+  }
+  set held 0
+  foreach cell [get_cells *] {
+    if {![dict exists $gates [get_property $cell ref_name]]} continue
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+      if {[sta::pin_sim_logic_value $pin] eq "1"} {
+        incr held
+        break
+      }
+    }
+  }
+  return $held
+}
+set held [held_gates]
+if {$held} {
+  set cased [lsearch -all -inline -not [lmap port [all_inputs] {
+    expr {[sta::pin_case_logic_value [sta::get_port_pin $port]] in {0 1} ? [get_full_name $port] : ""}
+  }] ""]
+  unset_case_analysis [get_ports $cased]
+  puts "$mode $corner: $held clock gates held open, case analysis on [join $cased {, }] lifted, [held_gates] left"
+}
 
 # Latency of a register's active edge: late, and midway between early and
 # late, which is the arrival that the skew compares
@@ -74,9 +112,6 @@ foreach clock [all_clocks] {
   set untimed 0
   foreach {edge offset} [list rise 0 fall $fall_time] {
     foreach pin [all_registers -${edge}_clock $clock -edge_triggered -clock_pins] {
-      # OpenSTA passes no edge through a clock gate whose enable is held at 1
-      # by case analysis (scan_en in shift), so the registers behind it have
-      # no arrival here; the other modes measure them.
       if {[get_property $pin arrival_max_$edge] eq "-INF"} {
         incr untimed
         continue
@@ -98,7 +133,8 @@ foreach clock [all_clocks] {
   puts [format "%s %s %s: %d sinks, insertion %.1f (%s), skew %.1f (%s to %s), %s" \
     $mode $corner $name $sinks $late_max $late_pin $skew $early_pin $mid_pin $verdict]
   if {$untimed} {
-    puts "$mode $corner $name: $untimed clock pins behind clock gates held open have no arrival in this mode"
+    puts "$mode $corner $name: $untimed clock pins have no arrival and are not measured, OVER"
+    set failed 1
   }
 
   set worst 0.0
