@@ -16,6 +16,7 @@ include flow/back.mk
 include flow/checks.mk
 include flow/views.mk
 include model/model.mk
+include tb/bench.mk
 
 # Bench, coverage and mutants on the RTL
 bench:
@@ -30,7 +31,8 @@ early: $(FLOW_BUILD)/3_place.def
 
 $(FLOW_BUILD)/3_place.def: $(FLOW_BUILD)/3_place.odb
 
-# What CI runs on every landing: the RTL checks with coverage and mutants, the
+# What CI runs on every landing: the RTL checks with coverage and mutants, a
+# short bench at 16 tracker entries, the
 # flow at full size through placement, the early sign-off, the equivalence of
 # the placed netlist with the RTL and the floorplan check. The back end runs in
 # make signoff, which takes longer than CI may.
@@ -38,6 +40,7 @@ $(FLOW_BUILD)/3_place.def: $(FLOW_BUILD)/3_place.odb
 # the key flow:STEP.
 ci:
 	sh scripts/ci_step.sh function $(MAKE) function
+	sh scripts/ci_step.sh bench16 $(MAKE) bench16
 	sh scripts/ci_step.sh place $(MAKE) place
 	sh scripts/ci_step.sh early $(MAKE) early
 	sh scripts/ci_step.sh equiv $(MAKE) equiv

@@ -70,7 +70,9 @@
       "+test=backpressure",
       "+test=resets",
       "+test=bist",
-      "+test=bist_fault +ram_stuck_addr=77 +ram_stuck_bit=5"
+      "+test=bist_fault +ram_stuck_addr=77 +ram_stuck_bit=5",
+      "+test=turn",
+      "+test=fill +seed=3"
     ]
   },
   "spec": "doc/interface.rst",

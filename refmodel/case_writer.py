@@ -46,6 +46,7 @@ EXP_STATUS = 2
 
 FLAG_SYNC_LAST = 1
 FLAG_TAKEN_AFTER_MARK = 2
+FLAG_NO_LAST = 8
 
 MAGIC = 0x50414731
 
@@ -155,10 +156,12 @@ class Case:
             self.wait_idle()
         return code
 
-    def raw(self, stream, first, beats, code):
-        """A packet of `beats` beats that the intake must refuse with `code`."""
+    def raw(self, stream, first, beats, code, last=True):
+        """A packet of `beats` beats that the intake must refuse with `code`; with last
+        False its final beat goes without last."""
         record = self.new_record()
-        self.emit(stream, first, control_word(OP_RAW, record=record, argument=beats))
+        self.emit(stream, first, control_word(OP_RAW, record=record, argument=beats,
+                                              flags=0 if last else FLAG_NO_LAST))
         header = first if (first >> 124) == KIND_SECTOR else None
         self.model.report(stream, code, header, 0, record=record)
         self.collect()

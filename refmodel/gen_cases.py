@@ -87,8 +87,8 @@ def errors():
     case.page(R, 5, 3, wl=0x20, resend=bad)
 
     # A last on a later sector's header, and a trailer without last, which
-    # runs its sector on to the next beat with last; in the last sector and
-    # in an earlier one
+    # still ends its sector at the 258th beat; in the last sector and in an
+    # earlier one
     bad = case.page(H, 4, 0, wl=0x30, error=ERR_HEADER_LAST, error_sector=3)
     case.page(H, 4, 0, wl=0x30, resend=bad)
     bad = case.page(H, 4, 1, wl=0x30, error=ERR_TRAILER_NO_LAST, error_sector=3)
@@ -98,8 +98,8 @@ def errors():
     bad = case.page(H, 4, 3, wl=0x30, error=ERR_HEADER_LAST, error_sector=1)
     case.page(H, 4, 3, wl=0x30, resend=bad)
 
-    # One tag from both streams 300 cycles apart: both lookups pass, the
-    # host's commit allocates and the read-back plane-page fails its commit.
+    # One tag from both streams 300 cycles apart: the read-back lookup waits
+    # on the host's hold and then finds the host's entry, an order error.
     # Channel 0 must be idle, or the host may wait for a slot and lose.
     case.wait_idle()
     first = case.page(H, 2, 0, wl=0x40, atomic=False)
@@ -150,8 +150,8 @@ def errors():
     case.page(H, 8, 1, wl=0x98)
     case.page(R, 10, 1, wl=0x9A)
 
-    # One tag 100 cycles apart (both lookups pass) and 300 apart (the second
-    # lookup already sees the host's entry)
+    # One tag 100 cycles apart (the second lookup waits on the hold) and 300
+    # apart (it already sees the host's entry)
     case.wait_idle()
     first = case.page(H, 10, 0, wl=0xA0, atomic=False)
     case.wait_start(R, first["record"], 100)
@@ -193,11 +193,34 @@ def errors():
     case.page(H, 1, 0, wl=0x1B)
     case.page(H, 1, 1, wl=0x1B)
 
-    # Unknown kind, a configuration packet whose second beat lacks last, and
-    # a configuration packet on the read-back stream
+    # Unknown kind, a configuration packet whose trailer lacks last, and a
+    # configuration packet on the read-back stream. The packet without last
+    # is not applied, so two-plane 4 KB units still go through after it.
     case.raw(H, (0x3 << 124) | (0x77 << 64), 258, FORMAT_ERROR)
-    case.raw(H, config_header(0xFFFF, 16, 1), 4, FORMAT_ERROR)
+    case.raw(H, config_header(0xFFFF, 16, 1), 2, FORMAT_ERROR, last=False)
+    case.page(H, 3, 0, wl=0x58, gap=0)
+    case.page(H, 3, 1, wl=0x58)
     expect(case.config(0xFFFF, 4, 2, stream=R), FORMAT_ERROR)
+
+    # Trailer without last at 4 and 8 KB. The plane-page is a format error
+    # for that trailer's sector, and the plane-page sent straight after it,
+    # on another die or the resend, is staged.
+    case.wait_idle()
+    for stream, die, other in ((H, 5, 6), (R, 9, 14)):
+        bad = case.page(stream, die, 0, wl=0x1C0, error=ERR_TRAILER_NO_LAST, gap=0)
+        case.page(stream, other, 0, wl=0x1C1, gap=0)
+        case.page(stream, die, 0, wl=0x1C0, resend=bad, gap=0)
+        case.page(stream, other, 1, wl=0x1C1)
+        case.page(stream, die, 1, wl=0x1C0)
+    case.wait_idle()
+    expect(case.config(0xFFFF, 8, 2), CONFIG_APPLIED)
+    for stream, die, sector in ((H, 7, 1), (R, 11, 0)):
+        bad = case.page(stream, die, 0, wl=0x1D0, error=ERR_TRAILER_NO_LAST, error_sector=sector,
+                        gap=0)
+        case.page(stream, die, 0, wl=0x1D0, resend=bad, gap=0)
+        case.page(stream, die, 1, wl=0x1D0)
+    case.wait_idle()
+    expect(case.config(0xFFFF, 4, 2), CONFIG_APPLIED)
 
     # Full die: the status queue is filled so that completions are held,
     # four one-plane units occupy four entries of the die and the fifth waits

@@ -4,8 +4,9 @@
 module pag_tb;
   import pag_tb_pkg::*;
 
-  // The design keeps its default parameters; these mirror them.
-  localparam int TRACKER_ENTRIES = 80;
+  // The design keeps its default parameters; these mirror them. The 16-entry
+  // runs build a copy with this line and the instance's parameter set.
+  localparam int TRACKER_ENTRIES = 64;
   localparam int GROUP = TRACKER_ENTRIES / 16;
   localparam int MAX_RECORDS = 65536;
   localparam int FILE_WORDS = 8192;
@@ -158,6 +159,8 @@ module pag_tb;
   logic [63:0] rec_report [MAX_RECORDS];
   int rec_report_cycle [MAX_RECORDS];
   int rec_stream_of [MAX_RECORDS];
+  int rec_data [MAX_RECORDS];
+  int rec_drained [MAX_RECORDS];
   int next_record;
 
   int marks [256];
@@ -226,6 +229,8 @@ module pag_tb;
   int ch_release [4];
   int st_ready_mode;
   int st_ready_percent;
+  int st_credits;
+  int st_take_cycle;
 
   always @(negedge clk) begin
     for (int c = 0; c < 4; c++) begin
@@ -239,6 +244,7 @@ module pag_tb;
     case (st_ready_mode)
       READY_HIGH: st_ready = 1'b1;
       READY_LOW: st_ready = 1'b0;
+      READY_CREDIT: st_ready = st_credits > 0;
       default: st_ready = rand_range(rng_status, 100) < st_ready_percent;
     endcase
     // Idle stream inputs carry noise that the block must ignore
@@ -289,6 +295,7 @@ module pag_tb;
   int ent_drained [TRACKER_ENTRIES];
   int ent_reported [TRACKER_ENTRIES];
   int die_unit [16];
+  int complete_cycle [16];
   int die_unit_entry [16][$];
   int die_unit_drained [16][$];
 
@@ -302,6 +309,8 @@ module pag_tb;
   int reports_seen;
   int straight_checks;
   int allocation_checks;
+  int bist_latency_checks;
+  int turn_checks;
 
   // BIST window: readies and channel valids must be low
   bit bist_owns_banks;
@@ -434,6 +443,7 @@ module pag_tb;
     ch_done_cycle[c] = cyc;
     if (ch_unknown[c]) return;
     void'(exp_pages[p.die].pop_front());
+    if (p.record > 0) rec_drained[p.record] = cyc;
     pages_seen++;
     if (p.before_mark > 0 && marks[p.before_mark] >= 0 && cyc > marks[p.before_mark])
       fail($sformatf("ch%0d die %0d wl %h plane %0d finished after mark %0d", c, p.die, p.wl,
@@ -529,6 +539,7 @@ module pag_tb;
     die = int'(word[58:55]);
     source = int'(word[59]);
     if (code == ST_UNIT_COMPLETE) begin
+      complete_cycle[die] = cyc;
       if (exp_completions[die].size() == 0) begin
         fail($sformatf("unexpected unit completion %h", word));
         return;
@@ -569,6 +580,7 @@ module pag_tb;
 
   task automatic flush_expectations();
     for (int d = 0; d < 16; d++) begin
+      complete_cycle[d] = -1;
       exp_pages[d].delete();
       exp_completions[d].delete();
       die_unit_entry[d].delete();
@@ -689,6 +701,8 @@ module pag_tb;
         if ($isunknown(st_data)) fail("unknown st_data while valid");
         if (st_ready) begin
           last_activity = cyc;
+          st_take_cycle = cyc;
+          if (st_ready_mode == READY_CREDIT && st_credits > 0) st_credits--;
           status_accept(st_data);
         end else begin
           st_blocked_cycle = cyc;
@@ -817,15 +831,14 @@ module pag_tb;
         end
         put_beat(s, sent, 1'b0, gap);
         if (stream_abort[s]) return;
+        if (sector == 0 && beat == 0) rec_data[record] = accept_cycle[s];
       end
       if (stream_abort[s]) return;
       if (cut) continue;
       if (error == ERR_TRAILER_CRC && sector == error_sector) crc = ~crc;
       if (error == ERR_TRAILER_NO_LAST && sector == error_sector) begin
-        // The sector runs on to the next beat with last
+        // The sector still ends here, on its 258th beat
         put_beat(s, {~data[127:32], crc}, 1'b0, gap);
-        if (stream_abort[s]) return;
-        put_beat(s, {data[127:32], ~crc}, 1'b1, gap);
       end else if (sector == sectors - 1 && (flags & FLAG_SYNC_LAST) != 0) begin
         sync_last_count[s]++;
         sync_point_limited(s, 1000000 + sync_last_count[s], 3000);
@@ -878,7 +891,7 @@ module pag_tb;
   endtask
 
   task automatic send_raw(input int s, input logic [127:0] first, input int beats,
-                          input int record);
+                          input int record, input bit trailer_last = 1'b1);
     logic [31:0] crc;
     logic [127:0] data;
     rec_stream_of[record] = s;
@@ -891,7 +904,7 @@ module pag_tb;
       crc = crc_update128(crc, data);
       put_beat(s, data, 1'b0, 0);
     end
-    put_beat(s, {~data[127:32], crc}, 1'b1, 0);
+    put_beat(s, {~data[127:32], crc}, trailer_last, 0);
     rec_last[record] = accept_cycle[s];
     rec_done[record] = 1;
   endtask
@@ -1055,7 +1068,8 @@ module pag_tb;
         OP_PAGE: send_page(s, first, control, 0);
         OP_CONFIG: send_config(s, first, control[111:104] != 0, int'(control[63:56]),
                                int'(control[55:40]));
-        OP_RAW: send_raw(s, first, argument, int'(control[55:40]));
+        OP_RAW: send_raw(s, first, argument, int'(control[55:40]),
+                         (int'(control[39:32]) & FLAG_NO_LAST) == 0);
         OP_DELAY: repeat (argument) @(negedge clk);
         OP_SYNC: sync_point(s, argument);
         OP_WAIT_IDLE: wait_idle(argument);
@@ -1231,6 +1245,39 @@ module pag_tb;
   task automatic bist_start(input logic [25:0] mask);
     logic [63:0] result;
     tap_scan(bist_control(mask), 1, result);
+  endtask
+
+  // A start on an idle block. In zero-delay simulation the readies drop at
+  // exactly the third rising edge of clk after the Update-DR edge; an edge at
+  // the same instant is not counted.
+  task automatic bist_start_timed(input logic [25:0] mask);
+    logic [63:0] result;
+    fork
+      tap_scan(bist_control(mask), 1, result);
+      begin
+        realtime update;
+        int edges;
+        @(posedge tck iff (tap_sel && tap_update_dr));
+        update = $realtime;
+        edges = 0;
+        if (hw_ready !== 1'b1 || rb_ready !== 1'b1)
+          fail("BIST start: streams not ready before the Update-DR edge");
+        while (edges < 6) begin
+          @(posedge clk);
+          if ($realtime > update) begin
+            edges++;
+            @(negedge clk);
+            if (edges < 3 && (hw_ready !== 1'b1 || rb_ready !== 1'b1))
+              fail($sformatf("BIST start: readies low after clk edge %0d from Update-DR, expected edge 3",
+                             edges));
+            if (edges >= 3 && (hw_ready !== 1'b0 || rb_ready !== 1'b0 || ch_valid !== 4'b0))
+              fail($sformatf("BIST start: hw_ready %b rb_ready %b ch_valid %b after clk edge %0d from Update-DR",
+                             hw_ready, rb_ready, ch_valid, edges));
+          end
+        end
+        bist_latency_checks++;
+      end
+    join
   endtask
 
   task automatic bist_poll(output logic [63:0] result);
@@ -1690,7 +1737,7 @@ module pag_tb;
 
     // Full run. Polls and a second start during it change nothing, and a
     // plane-page offered meanwhile is taken after the run.
-    bist_start(26'h3FFFFFF);
+    bist_start_timed(26'h3FFFFFF);
     update = tap_update_cycle;
     fork
       bist_window(16000);
@@ -1734,7 +1781,7 @@ module pag_tb;
     wait_idle(8);
 
     // A core reset during a run: aborted is reported, then a new run passes
-    bist_start(26'h0000002);
+    bist_start_timed(26'h0000002);
     update = tap_update_cycle;
     fork
       bist_window(800);
@@ -1750,7 +1797,7 @@ module pag_tb;
       fail($sformatf("core reset during a run: %h, expected done and aborted", result));
     bench_config('hFFFF, 4, 1, ST_CONFIG_APPLIED);
     wait_idle(8);
-    bist_start(26'h3000000);
+    bist_start_timed(26'h3000000);
     fork
       bist_window(1280);
       bist_wait_done(8, result);
@@ -1758,7 +1805,7 @@ module pag_tb;
     bist_check_pass(result, "run after a core reset");
 
     // trst_n during a run: the run stops, readies return, a new run passes
-    bist_start(26'h0000004);
+    bist_start_timed(26'h0000004);
     update = tap_update_cycle;
     fork
       bist_window(600);
@@ -1774,7 +1821,7 @@ module pag_tb;
     if (result[4:0] !== 5'b0) fail($sformatf("after trst_n during a run: %h, expected cleared", result));
     traffic(1, 6, 2, 1, 1, 1, 'h0930);
     wait_idle(8);
-    bist_start(26'h3000000);
+    bist_start_timed(26'h3000000);
     bist_wait_done(8, result);
     bist_check_pass(result, "run after trst_n");
 
@@ -1787,7 +1834,7 @@ module pag_tb;
     bench_config('hFFFF, 4, 1, ST_CONFIG_APPLIED);
     traffic(0, 2, 1, 1, 1, 1, 'h0940);
     wait_idle(8);
-    bist_start(26'h0000100);
+    bist_start_timed(26'h0000100);
     bist_wait_done(8, result);
     bist_check_pass(result, "run after both resets");
   endtask
@@ -2108,6 +2155,452 @@ module pag_tb;
     ch_ready_mode[2] = READY_HIGH;
   endtask
 
+
+  // ---------------------------------------------------------------------------
+  // Full dies
+  //
+  // The status queue is filled with answers and then let through one word at
+  // a time, so each credit lets one held unit completion in and frees that
+  // unit's entry. At 64 entries a die is full with two drained units waiting
+  // for their completions and two staged in its channel's slots.
+
+  // Counts from the event that ends a wait to the waiting intake's next
+  // beat (Tracker rules): 14 to 16 from the channel's last beat of the unit
+  // that frees, 4 to 6 from its unit-complete word and 8 to 10 from the other
+  // stream's last beat, or 7 to 9 from its failing beat. A free released by a
+  // credit gives 8 to 10 from the credit's word, and a claim that waits for a
+  // slot gives its next beat 5 cycles after the channel's last beat of the
+  // plane-page that frees it; these two are this design's own figures.
+  localparam int FREE_FROM_LAST = 14;
+  localparam int FREE_FROM_WORD = 4;
+  localparam int FROM_COMMIT = 8;
+  localparam int FROM_DROP = 7;
+  localparam int FROM_CREDIT = 8;
+  localparam int SLOT_TO_BEAT = 5;
+  localparam int RETRY_SPREAD = 2;
+
+  task automatic status_credit(output int taken);
+    st_credits++;
+    while (st_credits > 0) @(negedge clk);
+    taken = st_take_cycle;
+  endtask
+
+  task automatic hold_status(input int answers);
+    st_credits = 0;
+    st_ready_mode = READY_CREDIT;
+    repeat (answers) bench_config('hFFFF, 4, 1, ST_CONFIG_APPLIED);
+  endtask
+
+  // A one-plane SLC unit whose first header is taken in cycle `at`
+  task automatic unit_at(input int s, input int die, input int wl, input logic [31:0] tag,
+                         input int record, input int at);
+    logic [127:0] header;
+    logic [127:0] control;
+    header = sector_header(die, 0, 0, 0, wl, tag, 0);
+    control = '0;
+    control[119:112] = 8'd1;
+    control[55:40] = 16'(record);
+    while (cyc < at - 1) @(negedge clk);
+    put_beat(s, header, 1'b0, 0);
+    if (accept_cycle[s] != at)
+      fail($sformatf("stream %0d: header taken at cycle %0d, planned %0d", s, accept_cycle[s], at));
+    send_page(s, header, control, 1);
+  endtask
+
+  // Units of the die that fill it, from the host; returns once the channel
+  // holds what it can drain with the completions held
+  task automatic park_units(input int die, input int count, input int wl, inout int held[$]);
+    int record;
+    int drained;
+    for (int i = 0; i < count; i++) begin
+      bench_page(0, die, 0, 0, 0, wl + i, 1, 0, 1, 1, 0, record);
+      expect_completion(0, die, 0, wl + i, bench_tag(record, 0));
+      held.push_back(record);
+    end
+    do begin
+      @(negedge clk);
+      drained = 0;
+      foreach (held[i]) if (rec_drained[held[i]] >= 0) drained++;
+    end while (drained < (count < 2 ? count : 2));
+    repeat (20) @(negedge clk);
+  endtask
+
+  // Port-level bound for the plane-pages that passed a full die. Passer k is
+  // held[GROUP + k] and takes the entry of held[k], which frees once credit k
+  // is taken and that unit has drained. It may also wait for the other
+  // stream's commit, and with both of the channel's slots owned for the next
+  // plane-page to leave, which at 64 entries is always the case. The latest
+  // of these events gives the window of its next beat.
+  task automatic check_passers(input int held[$], input int credit[$], input string what);
+    for (int k = 0; k < credit.size() && GROUP + k < held.size(); k++) begin
+      int q;
+      int early;
+      int late;
+      int owners;
+      int next_leave;
+      q = held[GROUP + k];
+      early = credit[k] + FROM_CREDIT;
+      if (rec_drained[held[k]] + FREE_FROM_LAST > early) early = rec_drained[held[k]] + FREE_FROM_LAST;
+      if (rec_last[held[GROUP + k - 1]] + FROM_COMMIT > early)
+        early = rec_last[held[GROUP + k - 1]] + FROM_COMMIT;
+      late = early + RETRY_SPREAD;
+      owners = 0;
+      next_leave = -1;
+      foreach (held[i]) begin
+        if (i == GROUP + k) continue;
+        if (rec_last[held[i]] + 4 <= early && (rec_drained[held[i]] < 0 || rec_drained[held[i]] > early)) begin
+          owners++;
+          if (next_leave < 0 || rec_drained[held[i]] < next_leave) next_leave = rec_drained[held[i]];
+        end
+      end
+      if (owners >= 2 && next_leave + SLOT_TO_BEAT > late) begin
+        early = next_leave + SLOT_TO_BEAT;
+        late = early;
+      end
+      turn_checks++;
+      if (rec_data[q] < early || rec_data[q] > late)
+        fail($sformatf("%s: passer %0d took its next beat at %0d, expected %0d to %0d", what, k,
+                       rec_data[q], early, late));
+      if (trace)
+        $display("TRACE %s passer %0d credit %0d drained %0d other %0d owners %0d window %0d %0d beat %0d",
+                 what, k, credit[k], rec_drained[held[k]], rec_last[held[GROUP + k - 1]], owners,
+                 early, late, rec_data[q]);
+    end
+  endtask
+
+  // Both intakes wait on one full die. The one whose lookup waited first has
+  // the die's turn and gets the first entry to free, the other the second,
+  // and they alternate while both keep waiting. The read-back header comes
+  // `lag` cycles after the host's; at 0 both wait first in one cycle and the
+  // host takes the turn.
+  task automatic turn_case(input int die, input int lag, input int units, input int wl);
+    int held [$];
+    int credit [$];
+    int first;
+    int records [2][$];
+    int start;
+    first = lag < 0 ? 1 : 0;
+    hold_status(8);
+    park_units(die, GROUP, wl, held);
+    for (int i = 0; i < units; i++)
+      for (int n = 0; n < 2; n++) begin
+        int s;
+        int record;
+        s = n == 0 ? first : 1 - first;
+        record = new_record();
+        records[s].push_back(record);
+        held.push_back(record);
+        expect_page(die, 0, 0, 0, wl + 16 + 2 * i + s, bench_tag(record, s), 1, VARIANT_NORMAL,
+                    record, 0, 1);
+        expect_completion(s, die, 0, wl + 16 + 2 * i + s, bench_tag(record, s));
+      end
+    start = cyc + 4;
+    fork
+      for (int i = 0; i < units; i++)
+        if (i == 0)
+          unit_at(0, die, wl + 16, bench_tag(records[0][0], 0), records[0][0],
+                  start + (lag < 0 ? -lag : 0));
+        else
+          bench_page_as(0, die, 0, 0, 0, wl + 16 + 2 * i, 1, 0, 1, 0, 0, records[0][i], ERR_NONE, 0);
+      for (int i = 0; i < units; i++)
+        if (i == 0)
+          unit_at(1, die, wl + 17, bench_tag(records[1][0], 1), records[1][0],
+                  start + (lag > 0 ? lag : 0));
+        else
+          bench_page_as(1, die, 0, 0, 0, wl + 17 + 2 * i, 1, 0, 1, 0, 0, records[1][i], ERR_NONE, 0);
+      begin
+        int taken;
+        repeat (40) @(negedge clk);
+        if (rec_data[records[0][0]] >= 0 || rec_data[records[1][0]] >= 0)
+          fail($sformatf("die %0d full: a plane-page went ahead without a free entry", die));
+        for (int k = 0; k < 2 * units; k++) begin
+          while (rec_drained[held[k]] < 0) @(negedge clk);
+          // every other credit comes while the last passer still holds the die
+          if (k % 2 == 1) repeat (30) @(negedge clk);
+          else if (k > 0) while (!rec_done[held[GROUP + k - 1]]) @(negedge clk);
+          repeat (k % 3) @(negedge clk);
+          status_credit(taken);
+          credit.push_back(taken);
+        end
+      end
+    join
+    st_ready_mode = READY_HIGH;
+    wait_idle(8);
+    check_passers(held, credit, $sformatf("turn die %0d lag %0d", die, lag));
+  endtask
+
+  // The protocol model's counterexample of the earlier wait rule (A, X and B
+  // as in the model's trace). A fails its CRC, X takes the die's last entry
+  // and stays staged, B waits on the read-back stream and the host's resend
+  // of A waits `offset` cycles later. Under that rule the two waits blocked
+  // each other for good once an entry freed. B waited first, so B takes the
+  // first free and A the second; with `late` the second free comes after B's
+  // commit, else while B still holds the die.
+  task automatic livelock_case(input int die, input int offset, input bit late);
+    int held [$];
+    int credit [$];
+    int a;
+    int resend;
+    int x;
+    int b;
+    int taken;
+    int start;
+    int channel;
+    channel = die / 4;
+    st_ready_mode = READY_CREDIT;
+    st_credits = 0;
+    a = new_record();
+    expect_refusal(0, ST_CRC_ERROR, die, 0, 0, 0, 'h010, 0, a);
+    bench_page_as(0, die, 0, 0, 0, 'h010, 1, 0, 1, 0, 0, a, ERR_TRAILER_CRC, 0);
+    repeat (7) bench_config('hFFFF, 4, 1, ST_CONFIG_APPLIED);
+    park_units(die, GROUP - 1, 'h040, held);
+    ch_ready_mode[channel] = READY_LOW;
+    x = new_record();
+    bench_page_as(0, die, 0, 0, 0, 'h020, 1, 0, 1, 1, 0, x, ERR_NONE, 0);
+    expect_completion(0, die, 0, 'h020, bench_tag(x, 0));
+    held.push_back(x);
+    b = new_record();
+    resend = new_record();
+    held.push_back(b);
+    held.push_back(resend);
+    expect_page(die, 0, 0, 0, 'h030, bench_tag(b, 1), 1, VARIANT_NORMAL, b, 0, 1);
+    expect_completion(1, die, 0, 'h030, bench_tag(b, 1));
+    expect_page(die, 0, 0, 0, 'h010, bench_tag(a, 0), 1, VARIANT_NORMAL, resend, 0, 1);
+    expect_completion(0, die, 0, 'h010, bench_tag(a, 0));
+    repeat (10) @(negedge clk);
+    start = cyc + 4;
+    fork
+      unit_at(1, die, 'h030, bench_tag(b, 1), b, start);
+      unit_at(0, die, 'h010, bench_tag(a, 0), resend, start + offset);
+      begin
+        repeat (offset + 30) @(negedge clk);
+        ch_ready_mode[channel] = READY_HIGH;
+        while (rec_drained[held[0]] < 0) @(negedge clk);
+        repeat (20) @(negedge clk);
+        if (rec_data[b] >= 0 || rec_data[resend] >= 0)
+          fail("livelock case: a plane-page went ahead without a free entry");
+        status_credit(taken);
+        credit.push_back(taken);
+        while (rec_drained[held[1]] < 0) @(negedge clk);
+        if (late) while (!rec_done[b]) @(negedge clk);
+        else while (rec_data[b] < 0) @(negedge clk);
+        repeat (10 + offset) @(negedge clk);
+        status_credit(taken);
+        credit.push_back(taken);
+      end
+    join
+    st_ready_mode = READY_HIGH;
+    wait_idle(8);
+    check_passers(held, credit, $sformatf("livelock die %0d offset %0d", die, offset));
+  endtask
+
+  // The counts of the wait's end at the ports, with the status queue empty
+  // and the channel idle. Intake `wait_stream` takes its header `lead` cycles
+  // before the other stream's last beat of a one-plane unit on the same die,
+  // which commits, or fails its CRC, or at 16 entries takes the die's only
+  // entry, which frees when the unit's last beat leaves the channel.
+  int free_lookup [2];
+
+  localparam int CASE_COMMIT = 0;
+  localparam int CASE_DROP = 1;
+  localparam int CASE_FREE = 2;
+
+  task automatic wait_count(input int kind, input int die, input int wait_stream, input int lead,
+                            input int wl);
+    int other;
+    int first;
+    int waiter;
+    int end_at;
+    int event_at;
+    int word_at;
+    int channel;
+    logic [127:0] control;
+    other = 1 - wait_stream;
+    channel = die / 4;
+    first = new_record();
+    waiter = new_record();
+    if (kind == CASE_DROP)
+      expect_refusal(other, ST_CRC_ERROR, die, 0, 0, 0, wl, 0, first);
+    else begin
+      expect_page(die, 0, 0, 0, wl, bench_tag(first, other), 1, VARIANT_NORMAL, first, 0, 1);
+      expect_completion(other, die, 0, wl, bench_tag(first, other));
+    end
+    expect_page(die, 0, 0, 0, wl + 1, bench_tag(waiter, wait_stream), 1, VARIANT_NORMAL, waiter, 0, 1);
+    expect_completion(wait_stream, die, 0, wl + 1, bench_tag(waiter, wait_stream));
+    if (kind == CASE_FREE) begin
+      ch_ready_mode[channel] = READY_HOLD_LAST;
+      ch_release[channel] = 1 << 30;
+    end
+    control = '0;
+    control[119:112] = 8'd1;
+    control[111:104] = 8'(kind == CASE_DROP ? ERR_TRAILER_CRC : ERR_NONE);
+    control[55:40] = 16'(first);
+    control[39:32] = 8'(FLAG_TIMED_LAST);
+    fork
+      send_page(other, sector_header(die, 0, 0, 0, wl, bench_tag(first, other), 0), control, 0);
+      begin
+        // nothing meets the first plane-page, so its lookup must not wait
+        while (rec_data[first] < 0) @(negedge clk);
+        if (rec_data[first] - rec_first[first] != free_lookup[other])
+          fail($sformatf("die %0d stream %0d: next beat %0d cycles after a first header that nothing met, expected %0d",
+                         die, other, rec_data[first] - rec_first[first], free_lookup[other]));
+      end
+      begin
+        while (!last_waiting[other]) @(negedge clk);
+        last_at[other] = cyc + 12;
+        if (kind == CASE_FREE) begin
+          while (!rec_done[first]) @(negedge clk);
+          unit_at(wait_stream, die, wl + 1, bench_tag(waiter, wait_stream), waiter, cyc + 8);
+        end else begin
+          unit_at(wait_stream, die, wl + 1, bench_tag(waiter, wait_stream), waiter,
+                  last_at[other] - lead);
+        end
+      end
+      if (kind == CASE_FREE) begin
+        while (!(ch_active[channel] && ch_beat[channel] == 1023)) @(negedge clk);
+        while (rec_first[waiter] < 0) @(negedge clk);
+        repeat (20 + lead) @(negedge clk);
+        ch_release[channel] = cyc + 1;
+        while (rec_drained[first] < 0) @(negedge clk);
+        ch_ready_mode[channel] = READY_HIGH;
+        while (complete_cycle[die] < rec_drained[first]) @(negedge clk);
+        word_at = complete_cycle[die];
+      end
+    join
+    wait_idle(8);
+    end_at = rec_data[waiter];
+    case (kind)
+      CASE_COMMIT: event_at = rec_last[first] + FROM_COMMIT;
+      CASE_DROP: event_at = rec_last[first] + FROM_DROP;
+      default: event_at = rec_drained[first] + FREE_FROM_LAST;
+    endcase
+    turn_checks++;
+    if (end_at < event_at || end_at > event_at + RETRY_SPREAD)
+      fail($sformatf("wait count %0d, stream %0d lead %0d: next beat at %0d, expected %0d to %0d",
+                     kind, wait_stream, lead, end_at, event_at, event_at + RETRY_SPREAD));
+    if (kind == CASE_FREE && (end_at < word_at + FREE_FROM_WORD
+                              || end_at > word_at + FREE_FROM_WORD + RETRY_SPREAD))
+      fail($sformatf("wait count from the unit-complete word, stream %0d: next beat %0d cycles after it",
+                     wait_stream, end_at - word_at));
+    if (trace)
+      $display("TRACE wait count %0d stream %0d lead %0d: next beat %0d, event %0d", kind,
+               wait_stream, lead, end_at, event_at);
+  endtask
+
+  // Every die has its own turn, so every die gets the wait counts and both
+  // intakes waiting on it full, and every other die the model's
+  // counterexample.
+  task automatic test_turn();
+    int lags [8] = '{5, -4, 0, 2, -1, 3, -6, 1};
+    bench_config('hFFFF, 4, 1, ST_CONFIG_APPLIED);
+    wait_idle(8);
+
+    // The gap from a first header to the next beat when nothing meets it
+    for (int s = 0; s < 2; s++) begin
+      int record;
+      record = new_record();
+      expect_completion(s, 15, 0, 'h03F0 + s, bench_tag(record, s));
+      bench_page_as(s, 15, 0, 0, 0, 'h03F0 + s, 1, 0, 1, 1, 0, record, ERR_NONE, 0);
+      free_lookup[s] = rec_data[record] - rec_first[record];
+      wait_idle(8);
+    end
+
+    for (int die = 0; die < 16; die++) begin
+      if (GROUP > 1) wait_count(CASE_COMMIT, die, die % 2, 1 + die % 6, 'h0400 + 4 * die);
+      wait_count(CASE_DROP, die, die % 2, 1 + die % 6, 'h0440 + 4 * die);
+      if (GROUP == 1) wait_count(CASE_FREE, die, die % 2, die % 6, 'h0480 + 4 * die);
+    end
+    for (int n = 0; n < 8; n++) livelock_case(2 * n, 1 + n, n % 2 == 1);
+    for (int die = 0; die < 16; die++) turn_case(die, lags[die % 8], die < 3 ? 3 : 2, 'h0300 + 'h40 * die);
+  endtask
+
+  // Random traffic that fills dies: one-plane SLC units from both streams to
+  // one die on each of channels 0 to 2, since the six slots give three
+  // channels their two each, with the status stream held for long spells so
+  // that completions stay in the sequencer and entries stay taken. Units of one
+  // die commit in the order of their last beats, since the hand-over keeps
+  // two plane-pages of a die out of the intakes at once, so each unit is
+  // expected when its last beat has gone. While a lookup waits for a full
+  // die the other stream may commit on that die at most once.
+  int fill_done [2];
+  int die_commits [16][$];
+  int die_commit_stream [16][$];
+  int fill_overtakes_max;
+  int fill_commits;
+  int fill_commit_cycle;
+
+  task automatic fill_stream(input int s, input int units, input int dies [4]);
+    int record;
+    int die;
+    int wl;
+    int overtakes;
+    for (int i = 0; i < units; i++) begin
+      die = dies[rand_range(rng_stream[s], 3)];
+      wl = 'h1000 + 'h800 * s + i;
+      record = new_record();
+      bench_page_as(s, die, 0, 0, 0, wl, 1, 0, 1, 0, rand_range(rng_stream[s], 2) * 5, record,
+                    ERR_NONE, 0);
+      expect_page(die, 0, 0, 0, wl, bench_tag(record, s), 1, VARIANT_NORMAL, record, 0, 1);
+      expect_completion(s, die, 0, wl, bench_tag(record, s));
+      overtakes = 0;
+      for (int k = 0; k < die_commits[die].size(); k++)
+        if (die_commit_stream[die][k] != s && die_commits[die][k] > rec_first[record])
+          overtakes++;
+      if (overtakes > fill_overtakes_max) fill_overtakes_max = overtakes;
+      if (overtakes > 1)
+        fail($sformatf("stream %0d die %0d wl %h: the other stream committed %0d units on the die while this one waited",
+                       s, die, wl, overtakes));
+      die_commits[die].push_back(rec_last[record]);
+      fill_commits++;
+      fill_commit_cycle = cyc;
+      die_commit_stream[die].push_back(s);
+      if (rand_range(rng_stream[s], 100) < 10) repeat (rand_range(rng_stream[s], 400)) @(negedge clk);
+    end
+    fill_done[s] = 1;
+  endtask
+
+  task automatic test_fill();
+    int dies [4];
+    int units;
+    for (int c = 0; c < 4; c++) dies[c] = 4 * c + rand_range(rng_test, 4);
+    units = 48;
+    fill_overtakes_max = 0;
+    fill_commits = 0;
+    fill_commit_cycle = cyc;
+    bench_config('hFFFF, 4, 1, ST_CONFIG_APPLIED);
+    wait_idle(8);
+    fill_done[0] = 0;
+    fill_done[1] = 0;
+    fork
+      fill_stream(0, units, dies);
+      fill_stream(1, units, dies);
+      while (!(fill_done[0] && fill_done[1])) begin
+        // Held until the queue is full and the dies' entries are taken
+        int from;
+        from = fill_commits;
+        st_ready_mode = READY_LOW;
+        while (fill_commits < from + 8 + 3 * GROUP && cyc < fill_commit_cycle + 1500
+               && !(fill_done[0] && fill_done[1]))
+          @(negedge clk);
+        repeat (300 + rand_range(rng_test, 2500)) @(negedge clk);
+        st_ready_mode = READY_RANDOM;
+        st_ready_percent = 30 + rand_range(rng_test, 60);
+        repeat (300 + rand_range(rng_test, 1200)) @(negedge clk);
+      end
+      while (!(fill_done[0] && fill_done[1])) begin
+        int c;
+        c = rand_range(rng_test, 4);
+        ch_ready_mode[c] = READY_RANDOM;
+        ch_ready_percent[c] = 60 + rand_range(rng_test, 41);
+        repeat (200 + rand_range(rng_test, 1500)) @(negedge clk);
+      end
+    join
+    st_ready_mode = READY_HIGH;
+    for (int c = 0; c < 4; c++) ch_ready_mode[c] = READY_HIGH;
+    wait_idle(8);
+    $display("FIGURE fill_overtakes_max %0d", fill_overtakes_max);
+  endtask
+
   task automatic test_bist_fault();
     int address;
     int bit_index;
@@ -2125,7 +2618,7 @@ module pag_tb;
     mask[24] = 1'b1;
     expected = mask;
     expected[24] = 1'b0;
-    bist_start(mask);
+    bist_start_timed(mask);
     bist_wait_done(30, result);
     if (address < 0 || address > 255 || bit_index < 0 || bit_index > 127) begin
       fail("bist_fault needs +ram_stuck_addr=0..255 and +ram_stuck_bit=0..127");
@@ -2194,8 +2687,12 @@ module pag_tb;
     reports_seen = 0;
     straight_checks = 0;
     allocation_checks = 0;
+    bist_latency_checks = 0;
+    turn_checks = 0;
     st_ready_mode = READY_HIGH;
     st_ready_percent = 100;
+    st_credits = 0;
+    st_take_cycle = -1;
     st_stalled = 0;
     st_blocked_cycle = -100000;
     for (int c = 0; c < 4; c++) begin
@@ -2217,6 +2714,8 @@ module pag_tb;
       rec_report[i] = '0;
       rec_report_cycle[i] = -1;
       rec_stream_of[i] = 0;
+      rec_data[i] = -1;
+      rec_drained[i] = -1;
     end
     for (int i = 0; i < 256; i++) marks[i] = -1;
     flush_expectations();
@@ -2266,6 +2765,8 @@ module pag_tb;
       "resets": test_resets();
       "bist": test_bist();
       "bist_fault": test_bist_fault();
+      "turn": test_turn();
+      "fill": test_fill();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
@@ -2279,6 +2780,9 @@ module pag_tb;
     if (!reset_seen) fail("reset never acted");
     $display("pag_tb: %0d plane-pages and %0d status words checked, %0d unit allocations, %0d back-to-back starts",
              pages_seen, reports_seen, allocation_checks, straight_checks);
+    if (bist_latency_checks + turn_checks > 0)
+      $display("pag_tb: %0d BIST start latencies and %0d full-die waits checked", bist_latency_checks,
+               turn_checks);
     $display("pag_tb: %0d cycles, %0d errors", cyc, errors);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors, first above", errors);

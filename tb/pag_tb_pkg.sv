@@ -29,6 +29,7 @@ package pag_tb_pkg;
   localparam int READY_LOW = 1;
   localparam int READY_RANDOM = 2;
   localparam int READY_HOLD_LAST = 3;
+  localparam int READY_CREDIT = 4;
 
   // Expectation kinds
   localparam int EXP_PAGE = 1;
@@ -37,6 +38,7 @@ package pag_tb_pkg;
   localparam int FLAG_SYNC_LAST = 1;
   localparam int FLAG_TAKEN_AFTER_MARK = 2;
   localparam int FLAG_TIMED_LAST = 4;
+  localparam int FLAG_NO_LAST = 8;
 
   // Status codes
   localparam int ST_UNIT_COMPLETE = 1;
