@@ -507,3 +507,24 @@ The first whole sign-off run (signoff-2, on final-4's layout) and the trials rec
    * - clock pin over a pair's channel; eight rows between the descriptor macros and the north bank row
      - the tree builder's 150 um detour over the bank row; the router's two spacing markers where the descriptor macros abutted the banks
 
+
+Third layout pass
+-----------------
+
+The third pass lays out the netlist of the second freeze (64 tracker entries) in its fixed outline. Its changes, and the runs that call for them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - what calls for it
+   * - 64 tracker entries, the die turn, framing by count, and a fixed outline of 344.196 x 231.12 um
+     - at 80 entries a die never used its fifth entry; the full-die livelock and the 4 KB trailer loss (RTL freeze above)
+   * - 44 clock gates on register groups that hold between loads (3,959 flops)
+     - the virus drew 1.15 times the workload's standard-cell power against 1.3 (run power-breakdown-1)
+   * - no grid stack with metal on M3 to M7 within 0.5 um of a macro signal pin along its layer, or one track across it
+     - the router markers at u_bank[5]'s pin edge, where a stack's M4 pad stood on the pins' tracks (run route-markers-1)
+   * - the nets that test_mode and scan_en hold constant repaired as buffer trees after every stage, and delay cells only in hold repair
+     - 73 pins over the 320 ps slew limit at the clock gates' test enables in signoff-4 (run test-nets-1)
+
+The grid rule removes the stacks in front of about half of the 26 pin edges (1,675 on the fixed outline). Their rails stay connected through the rails' own M1 and M2 vias and the stacks further along, and a vectorless analysis of final-6 with and without them moved the worst drop by 1 mV (run route-markers-1).
