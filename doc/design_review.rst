@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work against the requirements by reviewers who had no part in it: one for ordinary operation, one for limits, errors and mode changes, one for the budgets. A second reading of the plan added the four cases at the end (R2-1 to R2-4). Each row gives the failing case, the fix taken into the specification, and the bench run or flow run that covers it. Bench runs are named by their plusargs (``test=NAME``).
+The plan was reviewed before design work against the requirements by reviewers who had no part in it: one for ordinary operation, one for limits, errors and mode changes, one for the budgets. A second reading of the plan added the four cases R2-1 to R2-4. The change of the second RTL freeze (the tracker's die turn and the framing of sectors by count) had the same review, given only the requirements, the plan and the change, which gave CR-1 to CR-5. Each row gives the failing case, the fix taken into the specification, and the bench run or flow run that covers it. Bench runs are named by their plusargs (``test=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -25,7 +25,7 @@ The plan was reviewed before design work against the requirements by reviewers w
    * - DR-3
      - Both streams deliver the same plane-page of one word line, in one cycle or 300 cycles apart. Both pass and the die is loaded twice.
      - serious
-     - Each entry records its owner and next expected index. In a same-cycle double commit on one die the host wins and the read-back plane-page is an order error; a plane-page from the stream that does not own the unit is an order error.
+     - Each entry records its owner and next expected index. A passing lookup holds the die until its commit, so the other stream's lookup of the die waits and then finds the entry owned by the other stream; a plane-page from the stream that does not own the unit is an order error.
      - ``test=errors`` (both streams on one tag, same cycle and apart); message model (ownership)
    * - DR-4
      - A configuration packet ends while a read-back header opens a unit. The idle check passes, the setting changes under an open unit, which never completes.
@@ -100,7 +100,7 @@ The plan was reviewed before design work against the requirements by reviewers w
    * - R2-1
      - After a bad CRC on plane 1 of unit A, the sender's unit B plane 0 on the same die misses in the tracker and commits, so the die gets B's data inside A's multi-plane load.
      - serious
-     - A new tag is an order error, at lookup and at commit, while the die holds an open unit; two commits to one die in one cycle take the host's only.
+     - A new tag is an order error while the die holds an open unit. Since the second freeze a commit always passes, because the hand-over hold keeps the other intake off the die from a passing lookup to its commit.
      - ``test=errors`` (B refused until A's plane 1 is resent and committed)
    * - R2-2
      - A core reset during BIST leaves the TCK side waiting forever for an acknowledge, since the core ignores a request that was high across its reset.
@@ -117,3 +117,28 @@ The plan was reviewed before design work against the requirements by reviewers w
      - serious
      - The intake consumes the dropped plane-page's remaining sectors, the resend starts at the next plane-page boundary, and each header's sector number is checked.
      - ``test=errors`` (error in sector 1 of 4, then the resend; a sector number out of place)
+   * - CR-1
+     - Two streams open new 4-plane units on one full die. The host takes the turn and its first commit leaves its unit open, so the read-back's next lookup finds an open unit and fails, although the specification promised it the next free entry within the bound.
+     - serious
+     - The specification states that the turn and its bound apply only where the first commit leaves no unit of the die open; otherwise the other stream's plane-page breaks the one-stream rule and is an order error, and its lookup gives up the turn. The RTL already did so.
+     - ``make bench16``, ``test=turn`` at 16 entries (a 4-plane unit against a second unit on a full die: the refusal comes after the host's first commit, the host's unit completes); at 64 entries a die with an open unit cannot fill, since the unit's last plane-page waits for a slot
+   * - CR-2
+     - At 8 or 16 KB a stray beat, a resend that starts at sector 1 to 3, or a 259-beat sector leaves a sector header with a number other than 0 where a first header is due; the intake dropped a whole plane-page's sectors from there, ran into the next plane-page, and refused every later one.
+     - serious
+     - Such a header drops only the n - k sectors left in its plane-page, so the next sector-0 header starts a plane-page (interface specification, Status stream).
+     - ``test=errors`` (stray beat at 8 KB, resends from sector 1 at 8 KB and from sector 2 at 16 KB, a 259-beat sector at 16 KB: every report, and the two plane-pages after the fault staged and sent)
+   * - CR-3
+     - The wait bound named internal events, one cycle apart in two readings, so no testbench at the ports could check it.
+     - minor
+     - The bound is given at the ports, from the channel's last beat, the unit-complete word and the other stream's last or failing beat, each with a two-cycle spread from the retry.
+     - ``test=turn`` (the counts from the other stream's commit and drop on all 16 dies); ``make bench16`` (the counts from a free)
+   * - CR-4
+     - Two sentences did not match the RTL: the holder of the turn is not always the next to allocate, and of two streams on one tag the other waits, not passes, when the die is full.
+     - minor
+     - Both sentences corrected.
+     - ``test=turn`` (the first waiter goes first; of two first waits in one cycle the host's)
+   * - CR-5
+     - The plan still gave 80 entries, and the frozen outline would have started at 57.1% at 64 entries.
+     - minor
+     - The plan records the 64-entry decision, and the outline is derived again from the second freeze and fixed in the floorplan stage, which stops a netlist over 58% of its core.
+     - floorplan stage (stopped the first figures at 58.95%); ``make check-floorplan`` in CI

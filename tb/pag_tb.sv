@@ -2487,6 +2487,56 @@ module pag_tb;
                wait_stream, lead, end_at, event_at);
   endtask
 
+  // At 4 planes the first passer's commit opens a unit, so the turn does not
+  // apply. Both streams open a new unit on a die that is full with one
+  // staged unit, the host waiting first. The host passes with the free and
+  // its unit is staged, and the read-back plane-page is an order error once
+  // the host's first plane-page has committed. The host's later lookups
+  // pass only if that refusal gave up the turn.
+  task automatic open_unit_case(input int die, input int wl);
+    int parked [4];
+    int opened [4];
+    int refused;
+    bench_config('hFFFF, 4, 4, ST_CONFIG_APPLIED);
+    wait_idle(8);
+    st_credits = 0;
+    st_ready_mode = READY_CREDIT;
+    repeat (8) bench_config('hFFFF, 4, 4, ST_CONFIG_APPLIED);
+    for (int plane = 0; plane < 4; plane++) begin
+      bench_page(0, die, plane, 0, 0, wl, 1, plane, 4, 1, 0, parked[plane]);
+      if (plane == 0) expect_completion(0, die, 0, wl, bench_tag(parked[0], 0));
+    end
+    while (rec_drained[parked[3]] < 0) @(negedge clk);
+    repeat (20) @(negedge clk);
+
+    for (int plane = 0; plane < 4; plane++) opened[plane] = new_record();
+    refused = new_record();
+    expect_completion(0, die, 0, wl + 1, bench_tag(opened[0], 0));
+    expect_refusal(1, ST_ORDER_ERROR, die, 0, 0, 0, wl + 2, 0, refused);
+    fork
+      for (int plane = 0; plane < 4; plane++)
+        bench_page_as(0, die, plane, 0, 0, wl + 1, 1, plane, 4, 1, 0, opened[plane], ERR_NONE, 0);
+      begin
+        repeat (10) @(negedge clk);
+        bench_page_as(1, die, 0, 0, 0, wl + 2, 1, 0, 4, 0, 0, refused, ERR_NONE, 0);
+      end
+      begin
+        int taken;
+        repeat (60) @(negedge clk);
+        if (rec_first[refused] < 0 || rec_data[opened[0]] >= 0 || rec_data[refused] >= 0)
+          fail($sformatf("die %0d full: both first headers must wait", die));
+        status_credit(taken);
+        st_ready_mode = READY_HIGH;
+      end
+    join
+    wait_idle(8);
+    if (rec_report_cycle[refused] <= rec_last[opened[0]])
+      fail($sformatf("die %0d: read-back refusal at cycle %0d, before the host's commit at %0d", die,
+                     rec_report_cycle[refused], rec_last[opened[0]]));
+    bench_config('hFFFF, 4, 1, ST_CONFIG_APPLIED);
+    wait_idle(8);
+  endtask
+
   // Every die has its own turn, so every die gets the wait counts and both
   // intakes waiting on it full, and every other die the model's
   // counterexample.
@@ -2512,6 +2562,11 @@ module pag_tb;
     end
     for (int n = 0; n < 8; n++) livelock_case(2 * n, 1 + n, n % 2 == 1);
     for (int die = 0; die < 16; die++) turn_case(die, lags[die % 8], die < 3 ? 3 : 2, 'h0300 + 'h40 * die);
+
+    // A die at 4 planes fills only with one entry a die. With the completions
+    // held a channel drains one unit and part of the next, so at 64 entries
+    // the die keeps an open unit and never fills.
+    if (GROUP == 1) open_unit_case(6, 'h0900);
   endtask
 
   // Random traffic that fills dies: one-plane SLC units from both streams to
@@ -2599,6 +2654,94 @@ module pag_tb;
     for (int c = 0; c < 4; c++) ch_ready_mode[c] = READY_HIGH;
     wait_idle(8);
     $display("FIGURE fill_overtakes_max %0d", fill_overtakes_max);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Resynchronization after a header with a sector number other than 0
+
+  // One sector of the plane-page that `header` names, with a good CRC. With
+  // extra_beat set the trailer is sent twice, without last and then with it,
+  // which makes a sector of 259 beats.
+  task automatic send_sector(input int s, input logic [127:0] header, input int sector,
+                             input bit extra_beat);
+    logic [31:0] crc;
+    logic [127:0] data;
+    header[10:9] = 2'(sector);
+    crc = crc_update128(32'hFFFFFFFF, header);
+    put_beat(s, header, 1'b0, 0);
+    for (int beat = 0; beat < 256; beat++) begin
+      data = data_beat(header[95:64], sector, beat, VARIANT_NORMAL);
+      crc = crc_update128(crc, data);
+      put_beat(s, data, 1'b0, 0);
+    end
+    if (extra_beat) put_beat(s, {~data[127:32], crc}, 1'b0, 0);
+    put_beat(s, {~data[127:32], crc}, 1'b1, 0);
+  endtask
+
+  // Two one-plane units after a fault, both staged and sent on the die's channel
+  task automatic staged_pair(input int s, input int die, input int sectors, input int wl);
+    for (int i = 0; i < 2; i++) begin
+      int record;
+      record = new_record();
+      expect_completion(s, die, 0, wl + i, bench_tag(record, s));
+      bench_page_as(s, die, 0, 0, 0, wl + i, sectors, 0, 1, 1, 0, record, ERR_NONE, 0);
+    end
+  endtask
+
+  task automatic test_resync();
+    int record;
+    int lost;
+    logic [127:0] header;
+    logic [127:0] trailer;
+
+    // 8 KB, a stray beat without last between plane-pages. Its frame ends on
+    // the 256th data beat of the next plane-page's sector 0, whose trailer is
+    // then a frame of its own. The lost plane-page's tag is chosen so that
+    // this trailer has neither a sector nor a configuration kind.
+    bench_config('hFFFF, 8, 1, ST_CONFIG_APPLIED);
+    wait_idle(8);
+    record = new_record();
+    expect_completion(0, 4, 0, 'h0700, bench_tag(record, 0));
+    bench_page_as(0, 4, 0, 0, 0, 'h0700, 2, 0, 1, 1, 0, record, ERR_NONE, 0);
+    do begin
+      lost = new_record();
+      trailer = ~data_beat(bench_tag(lost, 0), 0, 255, VARIANT_NORMAL);
+    end while (trailer[127:124] inside {4'd1, 4'd2});
+    expect_refusal(0, ST_FORMAT_ERROR, 0, 0, 0, 0, 0, 0, 0);
+    expect_refusal(0, ST_FORMAT_ERROR, 0, 0, 0, 0, 0, 0, 0);
+    expect_refusal(0, ST_FORMAT_ERROR, 4, 0, 0, 0, 'h0701, 0, 0);
+    put_beat(0, {32'h0, 96'h5}, 1'b0, 0);
+    bench_page_as(0, 4, 0, 0, 0, 'h0701, 2, 0, 1, 0, 0, lost, ERR_NONE, 0);
+    staged_pair(0, 4, 2, 'h0702);
+    wait_idle(8);
+
+    // 8 KB, a resend that starts at sector 1
+    header = sector_header(4, 0, 0, 0, 'h0710, 32'hC0DE0710, 0);
+    expect_refusal(0, ST_FORMAT_ERROR, 4, 0, 0, 0, 'h0710, 0, 0);
+    send_sector(0, header, 1, 0);
+    staged_pair(0, 4, 2, 'h0711);
+    wait_idle(8);
+
+    // 16 KB, a resend that starts at sector 2 on the read-back stream
+    bench_config('hFFFF, 16, 1, ST_CONFIG_APPLIED);
+    wait_idle(8);
+    header = sector_header(5, 0, 0, 0, 'h0720, 32'hC0DE0720, 0);
+    expect_refusal(1, ST_FORMAT_ERROR, 5, 0, 0, 0, 'h0720, 0, 0);
+    send_sector(1, header, 2, 0);
+    send_sector(1, header, 3, 0);
+    staged_pair(1, 5, 4, 'h0721);
+    wait_idle(8);
+
+    // 16 KB, a sector 0 of 259 beats. Its 258th beat is a trailer without
+    // last, the plane-page is counted out from the 259th, and the sender's
+    // sector 3 header then comes where a first header is due.
+    header = sector_header(4, 0, 0, 0, 'h0730, 32'hC0DE0730, 0);
+    expect_refusal(0, ST_FORMAT_ERROR, 4, 0, 0, 0, 'h0730, 0, 0);
+    expect_refusal(0, ST_FORMAT_ERROR, 4, 0, 0, 0, 'h0730, 0, 0);
+    send_sector(0, header, 0, 1);
+    for (int sector = 1; sector < 4; sector++) send_sector(0, header, sector, 0);
+    staged_pair(0, 4, 4, 'h0731);
+    wait_idle(8);
   endtask
 
   task automatic test_bist_fault();
@@ -2754,7 +2897,10 @@ module pag_tb;
         $display("FIGURE cycles %0d", cyc - t_start);
       end
       "virus": test_virus();
-      "errors": run_case("errors");
+      "errors": begin
+        run_case("errors");
+        test_resync();
+      end
       "sweep": run_case("sweep");
       "protocol": test_protocol();
       "config": begin
