@@ -1,4 +1,7 @@
 run,commit,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC,cell area um2,cells,note
+test-nets-1,c68fa10,clock tree and global route of final-5 in a side build with the test-net repair,-1.0 (global route),-1.0,+7.3,558 tracks at global route,not routed,,,no test-net pin over its limit at placement clock tree and global route (worst 182.6 ps); delay cells barred from setup repair cost about 15 ps of setup at global route
+route-markers-1,e47d8ad,6_final in a side build with stacks cleared from the macro pin tracks,+11.1,0,+7.2,541 tracks at global route,0 router markers,,,1912 stacks removed; both nets connected; vectorless drop within 1 mV of final-6
+power-breakdown-1,c9e3b96,power of signoff-4 and signoff-4w by class unit and register group (analysis),,,,,,,,standard cells 39.05 against 34.00 mW; the tree 9.30 mW in both; ideal gating would reach 1.33
 signoff-5p,26d99d4,partial sign-off on final-6 (structure equiv lvs parasitics electrical slack corners routing),+2.4 (router),,,,,,88138,structure equiv lvs parasitics slack (54 of 54) corners pass; electrical fails: 51 pins over the slew limit on the test_mode logic to the clock gates (worst 504 ps); routing not finished: the run was ended to land
 virus-window-1,15b7bb2,power on the virus in its saturated window (scratch copy of the configuration; final-5),,,,,,,,standard cells 39.76 mW against 39.05 over the whole test; ratio 1.17; drop not run
 final-6,26d99d4,6_final and GDS (side build),+2.4,0,+6.2,581 tracks at global route,2 router markers (one net at u_bank[5]'s pin edge),,88138,constant scan_en and test_mode trees kept from resizing; own checks pass (insertion 306.7 ps and skew 33.6 ps at SS; SLVT 9.2%)
