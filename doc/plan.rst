@@ -219,6 +219,63 @@ The first full pass at 80 entries measured more than this estimate (runs place-3
 
 For the second pass TRACKER_ENTRIES is 64, four entries a die. At 80 a die never uses its fifth entry, since it holds at most four units at once (two drained units that wait for their completion report and two staged in its channel's two slots), so 16 entries were logic without a function. The open question at 64 is settled in the interface specification (Tracker rules): a lookup that only waits holds nothing, and each die has a turn that serves two waiting intakes in the order in which they first waited. The flow's synthesis of the second freeze gives 65,945 cells, against 70,210 at 80 entries.
 
+By unit, the flow's synthesis of the second freeze (3af007b) and the final netlist of its layout (run final-7) count as follows. Taps and fill are left out. The final count puts the clock tree, the hold cells, the port buffers and the test-net buffers at the top level, since the tools name them there: 1,635 tree buffers and 8,120 hold cells of its 22,293.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - flow synthesis (3af007b)
+     - final (final-7)
+   * - word-line tracker
+     - 17,740
+     - 17,757
+   * - staging banks (24)
+     - 17,225
+     - 17,079
+   * - channel ports (4)
+     - 8,029
+     - 7,425
+   * - read crossbar
+     - 5,456
+     - 5,418
+   * - program sequencer
+     - 3,165
+     - 3,145
+   * - configuration and status
+     - 2,748
+     - 2,767
+   * - write crossbar
+     - 2,134
+     - 2,120
+   * - read-back intake
+     - 1,982
+     - 1,906
+   * - host intake
+     - 1,928
+     - 1,866
+   * - descriptors
+     - 1,576
+     - 1,571
+   * - BIST controller
+     - 668
+     - 664
+   * - test data register
+     - 403
+     - 403
+   * - slot manager
+     - 141
+     - 140
+   * - reset synchronizers
+     - 4
+     - 4
+   * - top level
+     - 2,746
+     - 22,293
+   * - total
+     - 65,945
+     - 84,558
+
 Memories
 --------
 
