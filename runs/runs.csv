@@ -1,4 +1,5 @@
 run,commit,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC,cell area um2,cells,note
+signoff-6,7e5bbfe,make signoff --record from a clean checkout (virus step; final-7),+19.2,,+6.6,,routing: no marker; drc passes in the judged rules,13186,84558,SIGNOFF PASS at pag (29 passed); runs/signoff.csv written; the own virus-ratio check fails (1.21)
 signoff-6w,7e5bbfe,power and ir on the sustained workload (final-7),,,,,,,,166.3 mW (24.8 of it standard cells); drop 1.47% (10.3 mV; limit 2.4); pass
 virus-ratio-2,7e5bbfe,power of signoff-6 and signoff-6w on final-7 (third attempt: 44 clock gates),,,,,,,,standard cells 29.98 mW (virus) against 24.78 mW (workload); ratio 1.21 (at least 1.3); the tree 6.2 mW against 9.3
 final-7,c68fa10,6_final and GDS (clean checkout),+19.5,0,+6.7,624 tracks at global route (all with free tracks),0 router markers,47952 (design area),84558,64 entries; fixed outline 344.196 x 231.12 um; test nets worst 279.6 ps (none over 320); clock 317.5 ps insertion and 29.6 ps skew at SS (own report)
