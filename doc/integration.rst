@@ -3,12 +3,12 @@ Integration notes
 
 `pag` is delivered as one hard block: a flat ASAP7 layout with 26 SRAM macros, a power grid on M8 and M9 that takes its supply from the chip's bumps directly above it, and a 40 x 40 um keep-out in its south-east corner for the chip's process and thermal monitor. Streams enter on the west edge, the four channel ports leave on the east edge, and the clocks, resets, TAP and scan ports sit on the north edge. The south edge has no pins.
 
-These notes are for placing the block in the chip. Layout figures are from run final-5 (the final routed layout of the second layout pass), sign-off figures from its whole sign-off run signoff-4 on the power virus and the power variant signoff-4w on the sustained workload. The block is not signed off, and what is still open is listed at the end. The layout will be rebuilt with a new RTL and outline, and every view, table and picture here is made again by script from the new database.
+These notes are for placing the block in the chip. Layout figures are from run final-7 (the final routed layout of the third layout pass), sign-off figures from its whole sign-off run signoff-6 on the power virus and the power variant signoff-6w on the sustained workload. Every view, table and picture here is made by script from the final database and from sign-off's results. Signoff-6 passes all 29 checks that apply to the block, and signoff-6w passes its power and drop checks. One requirement that sign-off does not check is still open, and it is listed at the end.
 
 Views
 -----
 
-``make views`` writes the views from the final routed database into ``build/views`` (``VIEWS_BUILD`` sets the folder, ``VIEWS_FROM`` the folder of the final database, by default the flow's). Each view is made by the place-and-route tool in a session of its own, one session at a time and on four threads, and the target passes only when every view has been read back by the open tools. On final-5 the whole target took about 15 minutes (891 to 932 s in three runs), of which the read-back took 11 to 12, and no session used more than 1.9 GB.
+``make views`` writes the views from the final routed database into ``build/views`` (``VIEWS_BUILD`` sets the folder, ``VIEWS_FROM`` the folder of the final database, by default the flow's). Each view is made by the place-and-route tool in a session of its own, one session at a time and on four threads, and the target passes only when every view has been read back by the open tools. On final-7 the whole target took 676 s (about 11 minutes), of which the read-back took 528 s, and no session used more than 1.8 GB.
 
 .. list-table::
    :header-rows: 1
@@ -43,11 +43,11 @@ A few things about the views are worth knowing before they are used.
 
 - The grid stage makes a port of every bump (``VDD_bump_0`` and so on). The views are written with one pin a net, so the abstract, the power netlist and the timing models have a VDD and a VSS pin with a port for every bump. The GDS is the flow's own and still labels each pad by its bump name.
 - The SRAMs are the kit's abstract macros (``fakeram_256x128`` and ``fakeram7_128x64``). They are empty cells in the GDS, which the chip must fill with the memories' layouts before it is streamed out. Their timing has a typical view only, used at every corner with a 10% derate, so every timing figure that involves them is an estimate.
-- The kit's extraction rules hold one process model, so the three SPEF files carry the same wires and only the cell libraries differ between corners. Sign-off extracts the layout again with OpenRCX. On the same netlist and constraints, OpenSTA reads +20.1 ps of setup slack at the slow corner on our SPEF, where sign-off's slack check found +11.7 ps on its own (signoff-4) and the router's timer reads +10.4 ps on ours.
+- The kit's extraction rules hold one process model, so the three SPEF files carry the same wires and only the cell libraries differ between corners. Sign-off extracts the layout again with OpenRCX. On the same netlist and constraints, OpenSTA reads +22.9 ps of setup slack at the slow corner on our SPEF and the router's timer +19.5 ps (final-7). Sign-off's slack check finds +19.2 ps on its own extraction (signoff-6).
 - The timing models come from constraints without port drivers, because the model writer would otherwise count a driving cell into every arc. They are written with the constraints' derates loaded (5% early and late, 10% on the SRAMs). A comparison at the fast corner against a model written without them showed the derates in the input setup and hold checks and in the minimum period, while the clock-tree and clock-to-output arcs came out the same, so a chip that derates the block's arcs again counts the derate twice at its inputs. test_mode and scan_en are held at 0 in func and have no checks in the models. The crossing exceptions between tck and clk lie inside the block, and the writer warns that it leaves them out.
 - The written constraints source nothing. The port budgets count from the register nearest the mean clock arrival, which the project's constraints find through sign-off's procedures at read time. The written file names that register directly (``-reference_pin``), as found at the slow corner. The port drivers are written without a library name, so each file holds at every corner.
 
-The read-back on final-5 gave the following (``readback.txt`` in the views folder holds the lines):
+The read-back on final-7 gave the following (``readback.txt`` in the views folder holds the lines):
 
 .. list-table::
    :header-rows: 1
@@ -58,19 +58,19 @@ The read-back on final-5 gave the following (``readback.txt`` in the views folde
      - result
    * - ``pag.lef``
      - OpenROAD
-     - 346.194 x 233.280 um, class BLOCK, 832 signal pins each on one edge (328 west, 396 east, 108 north), VDD and VSS with 17 ports each on M9. Open on M1 to M7 over the keep-out only, blocked over the whole die on M8 and M9
+     - 344.196 x 231.120 um, class BLOCK, 832 signal pins each on one edge (328 west, 396 east, 108 north) and on M4 (398), M6 (326) or M5 (108), VDD and VSS with 17 ports each on M9. Open on M1 to M7 over the keep-out only, blocked over the whole die on M8 and M9
    * - ``pag_*.lib``
      - OpenROAD
-     - each the same 832 pins as the abstract, with clock-tree arcs of clk from 233 to 302 ps at the slow corner (table below)
+     - each the same 832 pins as the abstract, with clock-tree arcs of clk from 249 to 316 ps at the slow corner (table below)
    * - ``pag_pwr.v``
      - OpenROAD, with the kit's LEF
-     - 100,233 instances and 834 ports linked, and all 200,466 supply pins on VDD or VSS
+     - 96,127 instances (84,558 standard cells, 11,543 taps and the 26 macros) and 834 ports linked, and all 192,254 supply pins on VDD or VSS
    * - ``pag.gds``
      - KLayout
-     - top cell ``pag`` of the abstract's size, 420 cells drawn and the two SRAM masters empty, 866 pin labels (the 832 signal pins and 34 bump pads)
+     - top cell ``pag`` of the abstract's size, 405 cells drawn and the two SRAM masters empty, 866 pin labels (the 832 signal pins and 34 bump pads)
    * - ``pag.v``, ``pag_*.spef``, ``pag_*.sdc``
      - OpenSTA
-     - linked and annotated at each corner under each mode's constraints, with no warning but the kit's own. Worst setup +20.1, +97.6 and +129.4 ps and hold +21.4, +11.8 and +6.8 ps in func at the slow, typical and fast corners
+     - linked and annotated at each corner under each mode's constraints, with no warning but the kit's own. Worst setup +22.9, +103.4 and +139.0 ps and hold +20.7, +11.3 and +6.7 ps in func at the slow, typical and fast corners. BIST reads the same, and shift at least +5,305.2 ps of setup and +9.0 ps of hold
 
 Outline, origin and orientation
 -------------------------------
@@ -108,7 +108,7 @@ The tables below are generated from the final DEF by ``make pin-table`` (``scrip
    :start-after: .. begin north pins
    :end-before: .. end north pins
 
-The scan pins follow chain order across the whole north edge, scan_in[i] and scan_out[i] 0.96 um apart and the pairs 7.12 um apart (final-5). clk sits over the channel of the third north bank pair, so that the block's tree reaches its root in the central band directly.
+The scan pins follow chain order across the whole north edge, scan_in[i] and scan_out[i] 0.96 or 1.008 um apart and the pairs 7.056 or 7.104 um apart (final-7). clk sits over the channel of the third north bank pair (x = 148.092 um, between banks 4 and 5), so that the block's tree reaches its root in the central band directly.
 
 Power
 -----
@@ -125,9 +125,9 @@ The block has no power ring. Its supply pins are the bump pads on M9, and the ch
 
 VDD and VSS alternate along every row and column, so bumps of one net are 100 um apart along a row or column and 70.7 um apart on the diagonal. The grid position over the keep-out, a VDD bump, is withheld. Under the pads, M9 straps 1.4 um wide alternate VDD and VSS every 2.5 um across the whole block, M8 straps tie them across the rows, and stacks take both down to the M1 and M2 rails and to the macros' M4 supply pins.
 
-Sign-off fed the grid at ideal voltage at points along the straps under each pad, so the block's drop below is counted from the bumps. The specification allows 3% a rail at 1.25 times the power-virus power. Since static drop is linear in power, the block was signed off against 2.4% at the virus power itself (16.8 mV of the typical corner's 0.7 V), and the design plan (Drop estimate) gives the block that whole allowance. The measured worst drop on the virus, 1.59% on VDD and 1.52% on VSS (signoff-4), becomes 1.99% (13.9 mV) and 1.90% (13.3 mV) at 1.25 times the power. The chip's own drop, from its supply to these bumps, adds to that and must stay within the remaining 1.0 point on VDD (7.1 mV) and 1.1 points on VSS (7.7 mV) at 1.25 times the virus power. On average each bump carries 15.2 mA on the virus (180.6 mW at 0.7 V over 17 bumps a net).
+Sign-off fed the grid at ideal voltage at points along the straps under each pad, so the block's drop below is counted from the bumps. The specification allows 3% a rail at 1.25 times the power-virus power. Since static drop is linear in power, the block was signed off against 2.4% at the virus power itself (16.8 mV of the typical corner's 0.7 V), and the design plan (Drop estimate) gives the block that whole allowance. The measured worst drop on the virus, 1.48% on VDD and 1.54% on VSS (signoff-6), becomes 1.85% (12.9 mV) and 1.93% (13.5 mV) at 1.25 times the power. The chip's own drop, from its supply to these bumps, adds to that and must stay within the remaining 1.2 points on VDD (8.1 mV) and 1.1 points on VSS (7.5 mV) at 1.25 times the virus power. On average each bump carries 14.4 mA on the virus (171.5 mW at 0.7 V over 17 bumps a net, signoff-6).
 
-The drop figures are estimates, since they rest on the abstract SRAM models. Of the 141.5 mW of macro power that the analysis counts, 39.4 mW is the specification's figure for one access a cycle (24 x 1.6 mW and 2 x 0.5 mW), which sign-off adds, and the other 102.1 mW is the SRAM models' own Liberty power. The macros draw most of the block's power, so the drop moves with their models.
+The drop figures are estimates, since they rest on the abstract SRAM models. Of the 141.5 mW of macro power that the analysis counts on either workload (signoff-6 and signoff-6w), 39.4 mW is the specification's figure for one access a cycle (24 x 1.6 mW and 2 x 0.5 mW), which sign-off adds, and the other 102.1 mW is the SRAM models' own Liberty power. The macros draw most of the block's power, so the drop moves with their models.
 
 Power and drop on both workloads
 --------------------------------
@@ -136,33 +136,33 @@ Power and drop on both workloads
    :header-rows: 1
 
    * - power (mW)
-     - power virus (signoff-4)
-     - sustained workload (signoff-4w)
+     - power virus (signoff-6)
+     - sustained workload (signoff-6w)
    * - clock tree
-     - 9.5
-     - 9.5
+     - 6.5
+     - 6.5
    * - registers
-     - 16.0
-     - 14.5
+     - 9.8
+     - 8.3
    * - combinational logic
      - 13.6
      - 10.0
    * - standard cells together
-     - 39.05
-     - 34.00
+     - 29.98
+     - 24.78
    * - macros
      - 141.5
      - 141.5
    * - total
-     - 180.6
-     - 175.5
+     - 171.5
+     - 166.3
    * - internal, switching and leakage
-     - 120.7, 17.0 and 3.5
-     - 119.0, 13.6 and 3.5
+     - 113.3, 15.3 and 3.5
+     - 111.6, 11.8 and 3.5
 
 The last row splits the power of every instance by kind. It adds up to the total less the 39.4 mW that the analysis adds for the SRAMs' accesses on top of their models' own power.
 
-The standard cells draw 1.15 times as much under the virus as under the sustained workload (run virus-ratio-1, from the two reports above), where the specification asks for at least 1.3. The clock tree, leakage and registers, which draw nearly the same in both runs, hold the ratio down.
+The standard cells draw 1.21 times as much under the virus as under the sustained workload (signoff-6 against signoff-6w), where the specification asks for at least 1.3. The clock tree and leakage draw 10.0 mW in both runs and hold the ratio down. To reach 1.3 the virus would need about 2.2 mW more standard-cell power.
 
 .. list-table::
    :header-rows: 1
@@ -173,27 +173,27 @@ The standard cells draw 1.15 times as much under the virus as under the sustaine
      - where
      - worst within 20 um of the keep-out
    * - VDD
-     - power virus (signoff-4)
-     - 11.12 mV, 1.59%
-     - the descriptor macro ``u_desc.u_ram_hi`` (181.5, 134.2 um), and among the cells 9.65 mV at an SRAM clock buffer just north of it (189.6, 145.0 um)
-     - 7.75 mV at bank 23
+     - power virus (signoff-6)
+     - 10.34 mV, 1.48%
+     - an SRAM clock buffer at the top of the channel between banks 18 and 19 (177.6, 85.0 um), and among the macros 10.29 mV at the descriptor macro ``u_desc.u_ram_hi`` (180.4, 132.0 um)
+     - 7.53 mV at bank 23
    * - VSS
-     - power virus (signoff-4)
-     - 10.65 mV, 1.52%
-     - an SRAM clock buffer at the top of the channel between banks 18 and 19 (192.7, 85.3 um)
-     - 5.57 mV at bank 23
+     - power virus (signoff-6)
+     - 10.81 mV, 1.54%
+     - an SRAM clock buffer and a port buffer at the north edge, in the channel between banks 2 and 3 (106.7, 227.9 um), and among the macros 10.37 mV at the descriptor macro ``u_desc.u_ram_lo`` (211.7, 131.6 um)
+     - 6.33 mV at a hold buffer just west of bank 23 (287.1, 55.1 um)
    * - VDD
-     - sustained workload (signoff-4w)
-     - 10.97 mV, 1.57%
-     - as on the virus
-     - 7.62 mV at bank 23
+     - sustained workload (signoff-6w)
+     - 10.11 mV, 1.44%
+     - the descriptor macro ``u_desc.u_ram_hi`` (180.4, 132.0 um), and among the cells 10.07 mV at the SRAM clock buffer that is worst on the virus
+     - 7.41 mV at bank 23
    * - VSS
-     - sustained workload (signoff-4w)
-     - 10.51 mV, 1.50%
-     - as on the virus
-     - 5.49 mV at bank 23
+     - sustained workload (signoff-6w)
+     - 10.27 mV, 1.47%
+     - the descriptor macro ``u_desc.u_ram_lo`` (211.7, 131.6 um), and among the cells 9.94 mV at an SRAM clock buffer at the north edge between banks 6 and 7 (189.5, 227.9 um)
+     - 6.21 mV at the same hold buffer as on the virus
 
-The worst drop lies in the middle of the block, around the descriptor macros and the SRAM clock buffers of the central band, and not next to the keep-out. Beside the keep-out the south-east bank (bank 23) sees 7.75 mV on VDD and 5.57 mV on VSS, more on VDD because the withheld bump is a VDD bump. The pictures show each rail's drop over the block, every map square at its worst point, each macro at its own node, with the bump pads of the rail's net, the keep-out and the worst point marked. The scale ends at the 2.4% limit. They are drawn by ``make drop-maps`` (``scripts/drop_map.py``) from sign-off's voltage files, with the runs named on the command line.
+The worst drop lies at the descriptor macros in the middle of the block and at the SRAM clock buffers where the bank channels meet the central band or the north edge, and not next to the keep-out. Beside the keep-out the south-east bank (bank 23) sees 7.53 mV on VDD and the cells west of it 6.33 mV on VSS (signoff-6), more on VDD because the withheld bump is a VDD bump. The pictures show each rail's drop over the block, every map square at its worst point, each macro at its own node, with the bump pads of the rail's net, the keep-out and the worst point marked. The scale ends at the 2.4% limit. They are drawn by ``make drop-maps`` (``scripts/drop_map.py``) from sign-off's voltage files, with the runs named on the command line.
 
 .. image:: drop_virus.png
    :width: 100%
@@ -223,7 +223,7 @@ Clocks
    * - clk
      - clk
      - 0.709 ns in func and mbist, 10 ns in shift
-     - 19,232 clock pins, the macros' among them
+     - 18,692 clock pins, the macros' among them
    * - tck
      - tck
      - 20 ns in func and mbist, 10 ns in shift
@@ -242,28 +242,28 @@ The two clocks are asynchronous, and the only crossings are the BIST handshake i
      - model, clk min and max tree
      - model, tck min and max tree
    * - slow
-     - 309.1 ps
-     - 35.7 ps
-     - 121.1 ps
-     - 1.8 ps
-     - 233 to 257, 279 to 302 ps
-     - 73 to 91, 78 to 96 ps
+     - 317.5 ps
+     - 29.6 ps
+     - 107.8 ps
+     - 2.9 ps
+     - 249 to 273, 292 to 316 ps
+     - 69 to 90, 76 to 97 ps
    * - typical
-     - 238.0 ps
-     - 25.3 ps
-     - 89.3 ps
-     - 1.4 ps
-     - 184 to 200, 217 to 233 ps
-     - 60 to 72, 64 to 76 ps
+     - 245.7 ps
+     - 24.2 ps
+     - 81.3 ps
+     - 2.8 ps
+     - 195 to 212, 227 to 244 ps
+     - 56 to 70, 61 to 76 ps
    * - fast
-     - 204.1 ps
-     - 23.8 ps
-     - 73.4 ps
-     - 1.3 ps
-     - 157 to 169, 188 to 200 ps
-     - 53 to 61, 56 to 65 ps
+     - 209.1 ps
+     - 21.9 ps
+     - 67.8 ps
+     - 2.9 ps
+     - 166 to 178, 194 to 207 ps
+     - 49 to 59, 54 to 65 ps
 
-The clock report (``scripts/clock_report.tcl``, final-5) times the latest arrival at any register or macro clock pin with the 5% derate, and the skew between the midpoints of each pin's early and late arrival. The models' arcs (from ``make views`` on final-5) are without derates, and each spans the model table's input slews at the clock pin. Sign-off's clocks check gives a latency of 272.9 ps and a skew of 30.4 ps at the slow corner, and 12.2 ps between the registers on port paths (signoff-4). In shift, the timer sees only the 4,002 clk pins that are not behind a clock gate held open, with an insertion of 303.0 ps at the slow corner. The gated ones hang on the same tree as in func.
+The clock report (``scripts/clock_report.tcl``, final-7) times the latest arrival at any register or macro clock pin with the 5% derate, and the skew between the midpoints of each pin's early and late arrival. The models' arcs (from ``make views`` on final-7) are without derates, and each spans the model table's input slews at the clock pin. Sign-off's clocks check gives a latency of 286.4 ps and a skew of 31.9 ps at the slow corner, and 13.9 ps between the registers on port paths (signoff-6). The report gives the same figures in func, shift and BIST at every corner. In shift, test_mode and scan_en hold all 133 clock gates open. Under that case analysis the timer drops the gate arc that passes the rising edge, so it would see no register behind a gate, and the report therefore lifts the case analysis on both ports for its own session. It measures all 18,692 clk pins in shift as in func (final-7).
 
 Resets
 ------
@@ -414,25 +414,22 @@ Scan
      - ports
    * - 0 to 46
      - clk
-     - 408 or 409
+     - 397 or 398
      - scan_in[i] to scan_out[i]
    * - 47
      - tck
      - 136
      - scan_in[47] to scan_out[47]
 
-The chains hold 19,340 flops (final-5), every flop but the two stages of each reset synchronizer. They are stitched by location after the first global placement, so their order follows the layout and changes with every rebuild. The tester takes it from the final netlist. Each flop passes its QN to the next one's SI, since the kit's scan flops have no Q output, so the patterns take their polarity from the netlist as well. The project's scan-shift simulation of the final netlist passes all 48 chains (final-5).
+The chains hold 18,800 flops (final-7), every flop but the two stages of each reset synchronizer. They are stitched by location after the first global placement, so their order follows the layout and changes with every rebuild. The tester takes it from the final netlist. Each flop passes its QN to the next one's SI, since the kit's scan flops have no Q output, so the patterns take their polarity from the netlist as well. The project's scan-shift simulation of the final netlist passes all 48 chains with 462 shifts of a random pattern (final-7).
 
 For shift, the chip drives scan_en and test_mode high and runs both clk and tck at 100 MHz. Every clock gate's test enable is test_mode or scan_en, so the gated registers shift too. For capture scan_en goes low, and test_mode can stay high to hold the clock gates open. Both come from the chip's test controller, test_mode held for the whole test and scan_en switched between shift and capture. Only shift is a constrained mode, at 10 ns with 4 ns outside each scan port. Capture, and scan_en's change between shift and capture, are not timed. In func and BIST both must be 0, and the scan outputs carry no meaning.
 
 Open items
 ----------
 
-These are the misses of the sign-off run on this layout, in plain words.
+The router left no marker on final-7, and no pin of the test nets is over the 320 ps slew limit (worst 279.6 ps at the slow corner, at the scan enable of ``u_bank[19]``'s out_data[126] flop, final-7). Sign-off's electrical check passes all 19 of its items with 264.7 ps at that pin as its worst slew, and its routing check passes all 6 (signoff-6). One miss is left:
 
-- The test_mode wire to the clock gates is too slow to switch. At the slow corner 73 pins, all on that tree, see a slew above the 320 ps limit, up to 523 ps at the clock gate of bank 16 (signoff-4). test_mode is constant in every mode, so no path is timed through it, but sign-off's electrical check fails. The next layout, final-6, still has 51 such pins (partial run signoff-5p).
-- The router left four markers at the pin edge of bank 5 on M4, where two wires run too close to the macro's supply pins and over its obstruction (final-5). The cause is not known, and sign-off's routing check fails on them.
-- The power virus draws only 1.15 times the sustained workload's standard-cell power, where 1.3 is asked for (virus-ratio-1).
-- The run record that a whole sign-off run writes does not exist yet.
+- The power virus draws only 1.21 times the sustained workload's standard-cell power, where the specification asks for at least 1.3 (``scripts/virus_ratio.py`` on signoff-6 and signoff-6w: 29.98 against 24.78 mW). On final-5 it was 1.15 (virus-ratio-1).
 
-Beyond these misses, the SRAMs are the kit's abstract macros: the GDS has no layout for them, their timing is a typical view used at every corner, and the drop figures rest on their models, so all of these are estimates.
+Beyond this miss, the SRAMs are the kit's abstract macros: the GDS has no layout for them, their timing is a typical view used at every corner, and the drop figures rest on their models, so all of these are estimates.
