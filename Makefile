@@ -53,13 +53,14 @@ ci:
 flow: gds
 
 # The sign-off run on the power virus, the power and drop on the sustained
-# workload, then our own checks; each runs even when one before it failed.
+# workload, then our own checks; each runs even when one before it failed
+# (-k: a failing own check does not keep the others from running).
 # SIGNOFF_FLAGS=--record writes runs/signoff.csv from the virus run.
 signoff: flow
 	@status=0; \
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/pag-virus || status=1; \
 	$(SIGNOFF) run $(CONFIG) -D workload=workload --only power,ir --out build/signoff/pag-workload || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status
 
 own-checks: back-checks virus-ratio test-back-checks test-check-floorplan
