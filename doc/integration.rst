@@ -3,12 +3,12 @@ Integration notes
 
 `pag` is delivered as one hard block: a flat ASAP7 layout with 26 SRAM macros, a power grid on M8 and M9 that takes its supply from the chip's bumps directly above it, and a 40 x 40 um keep-out in its south-east corner for the chip's process and thermal monitor. Streams enter on the west edge, the four channel ports leave on the east edge, and the clocks, resets, TAP and scan ports sit on the north edge. The south edge has no pins.
 
-These notes are for placing the block in the chip. Layout figures are from run final-7 (the final routed layout of the third layout pass), sign-off figures from its whole sign-off run signoff-6 on the power virus and the power variant signoff-6w on the sustained workload. Every view, table and picture here is made by script from the final database and from sign-off's results. Signoff-6 passes all 29 checks that apply to the block, and signoff-6w passes its power and drop checks. One requirement that sign-off does not check is still open, and it is listed at the end.
+These notes are for placing the block in the chip, and describe release 1.0 (commit bc2b310, tag ``pag-1.0``). Its release run release-1.0 rebuilt layout final-7 (the final routed layout of the third layout pass) byte for byte from that commit, and every sign-off figure of that run equals those of the earlier whole sign-off run signoff-6 on the power virus and its power variant signoff-6w on the sustained workload, which the figures below name. Every view, table and picture here is made by script from the final database and from sign-off's results. Signoff-6 passes all 29 checks that apply to the block, and signoff-6w passes its power and drop checks. One requirement that sign-off does not check is still open, and it is listed at the end.
 
 Views
 -----
 
-``make views`` writes the views from the final routed database into ``build/views`` (``VIEWS_BUILD`` sets the folder, ``VIEWS_FROM`` the folder of the final database, by default the flow's). Each view is made by the place-and-route tool in a session of its own, one session at a time and on four threads, and the target passes only when every view has been read back by the open tools. On final-7 the whole target took 676 s (about 11 minutes), of which the read-back took 528 s, and no session used more than 1.8 GB.
+``make views`` writes the views from the final routed database into ``build/views`` (``VIEWS_BUILD`` sets the folder, ``VIEWS_FROM`` the folder of the final database, by default the flow's). Each view is made by the place-and-route tool in a session of its own, one session at a time and on four threads, and the target passes only when every view has been read back by the open tools. On final-7 the whole target took 676 s (about 11 minutes), of which the read-back took 528 s, and no session used more than 1.8 GB. In release-1.0 it took 888 s beside the sign-off, and wrote every view but the GDS byte for byte as on final-7; the GDS differs only in the write times in its headers.
 
 .. list-table::
    :header-rows: 1
@@ -430,6 +430,6 @@ Open items
 
 The router left no marker on final-7, and no pin of the test nets is over the 320 ps slew limit (worst 279.6 ps at the slow corner, at the scan enable of ``u_bank[19]``'s out_data[126] flop, final-7). Sign-off's electrical check passes all 19 of its items with 264.7 ps at that pin as its worst slew, and its routing check passes all 6 (signoff-6). One miss is left:
 
-- The power virus draws only 1.21 times the sustained workload's standard-cell power, where the specification asks for at least 1.3 (``scripts/virus_ratio.py`` on signoff-6 and signoff-6w: 29.98 against 24.78 mW). On final-5 it was 1.15 (virus-ratio-1).
+- The power virus draws only 1.21 times the sustained workload's standard-cell power, where the specification asks for at least 1.3 (``scripts/virus_ratio.py`` on signoff-6 and signoff-6w: 29.98 against 24.78 mW). On final-5 it was 1.15 (virus-ratio-1). Release 1.0's own checks measured the same ratio again (release-1.0). Sign-off passes with its release bars, which do not count this requirement, so release 1.0 is not signed off against its specification.
 
 Beyond this miss, the SRAMs are the kit's abstract macros: the GDS has no layout for them, their timing is a typical view used at every corner, and the drop figures rest on their models, so all of these are estimates.

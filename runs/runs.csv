@@ -1,4 +1,7 @@
 run,commit,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC,cell area um2,cells,note
+release-1.0,bc2b310,signoff run --release from a clean checkout (layout rebuilt by make signoff; final-7 byte for byte),+19.2,,+6.6,,routing: no marker; drc passes in the judged rules,13186,84558,SIGNOFF PASS at pag with the release bars (30 passed); every figure as signoff-6; the own virus-ratio check fails (1.21); not signed off
+release-1.0s,bc2b310,make signoff from the same clean checkout (virus step; no --record),+19.2,,+6.6,,routing: no marker; drc passes in the judged rules,13186,84558,SIGNOFF PASS at pag (30 passed; record 25 of 25 against runs/signoff.csv); control mutants 90% (one more proved equivalent)
+release-1.0w,bc2b310,make signoff from the same clean checkout (workload step; power and ir),,,,,,,,166.3 mW (24.8 of it standard cells); drop 1.47% (10.3 mV; limit 2.4); pass
 signoff-6,7e5bbfe,make signoff --record from a clean checkout (virus step; final-7),+19.2,,+6.6,,routing: no marker; drc passes in the judged rules,13186,84558,SIGNOFF PASS at pag (29 passed); runs/signoff.csv written; the own virus-ratio check fails (1.21)
 signoff-6w,7e5bbfe,power and ir on the sustained workload (final-7),,,,,,,,166.3 mW (24.8 of it standard cells); drop 1.47% (10.3 mV; limit 2.4); pass
 virus-ratio-2,7e5bbfe,power of signoff-6 and signoff-6w on final-7 (third attempt: 44 clock gates),,,,,,,,standard cells 29.98 mW (virus) against 24.78 mW (workload); ratio 1.21 (at least 1.3); the tree 6.2 mW against 9.3
