@@ -77,7 +77,7 @@ max = 4096
 figure = "bench_max_first_beat_latency_cycles"
 max = 13
 
-# Outline at RTL freeze: 3:2 at 58% starting utilization (346.19 x 233.28 um)
+# Outline at the second RTL freeze: 3:2 at 58% starting utilization (344.196 x 231.12 um)
 [[goal]]
 figure = "die_area_um2"
-max = 80761
+max = 79551
