@@ -1,13 +1,17 @@
-# Equivalence of the flow's netlist with the RTL, and of a broken copy of it
+# Equivalence of the flow's last netlist (the routed one) and of the placed
+# one with the RTL, and of a broken copy of the routed one
 
-EQUIV_NETLIST ?= $(FLOW_BUILD)/3_place.v
+EQUIV_NETLIST ?= $(FLOW_BUILD)/6_final.v
 EQUIV_BUILD ?= build/equiv
 export EQUIV_BUILD
 
-.PHONY: equiv test-equiv
+.PHONY: equiv equiv-placed test-equiv
 
 equiv:
-	bash tools/equiv.sh $(EQUIV_NETLIST) placed
+	bash tools/equiv.sh $(EQUIV_NETLIST) routed
+
+equiv-placed:
+	bash tools/equiv.sh $(FLOW_BUILD)/3_place.v placed
 
 # hw_ready and st_valid trade drivers, which the checker has to refute with a
 # trace (exit 1). A failure for any other reason fails this test as well.
