@@ -19,35 +19,63 @@ include model/model.mk
 include tb/bench.mk
 
 # Bench, coverage and mutants on the RTL
+SIGNOFF_JOBS ?=
+signoff_jobs = $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
+
 bench:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/bench
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench $(signoff_jobs) --out build/signoff/bench
 
 function:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants $(signoff_jobs) --out build/signoff/function
 
-# Constraints and taps on the placed design, before routing
+# Constraints and taps on the placed design, before routing, and on the
+# finished design
+.PHONY: early-routed
 early: $(FLOW_BUILD)/3_place.def
-	$(SIGNOFF) run $(CONFIG) --early $(FLOW_BUILD)/3_place.def --out build/signoff/early
+	$(SIGNOFF) run $(CONFIG) --early $(FLOW_BUILD)/3_place.def $(signoff_jobs) --out build/signoff/early
+
+early-routed: $(FLOW_BUILD)/6_final.def
+	$(SIGNOFF) run $(CONFIG) --early $(FLOW_BUILD)/6_final.def $(signoff_jobs) --out build/signoff/early-routed
 
 $(FLOW_BUILD)/3_place.def: $(FLOW_BUILD)/3_place.odb
 
-# What CI runs on every landing: the RTL checks with coverage and mutants, a
-# short bench at 16 tracker entries, the
-# flow at full size through placement, the early sign-off, the equivalence of
-# the placed netlist with the RTL and the floorplan check. The back end runs in
-# make signoff, which takes longer than CI may.
-# A step that fails stops CI unless signoff/pending lists it as open, under
-# the key flow:STEP.
+# What CI runs on every landing, in two lanes side by side. The RTL lane runs
+# the bench with coverage and mutants, and the short bench at 16 tracker
+# entries. The layout lane builds the design at full size through placement
+# (with the early sign-off, the floorplan check and the placed netlist's
+# equivalence), then the clock tree, global and detailed routing, the ECO and
+# the finishing stage; it holds the routed design to the gates of
+# flow/checks.mk, runs the early sign-off on it, and proves the routed netlist
+# equal to the RTL. Each check's bad-input test runs in the same lane.
+# A step that fails stops its lane unless signoff/pending lists it as open,
+# under the key flow:STEP.
+# The RTL lane's sign-off takes CI_RTL_JOBS cores, beside the layout's four
+# (eight while routing).
+CI_RTL_JOBS ?= 6
+.PHONY: ci-rtl ci-layout
 ci:
-	sh scripts/ci_step.sh function $(MAKE) function
+	@$(MAKE) --no-print-directory -j 2 --output-sync=target ci-rtl ci-layout
+	@echo "CI: every step passed or is listed as open"
+
+ci-rtl:
+	sh scripts/ci_step.sh function $(MAKE) function SIGNOFF_JOBS=$(CI_RTL_JOBS)
 	sh scripts/ci_step.sh bench16 $(MAKE) bench16
+
+ci-layout:
 	sh scripts/ci_step.sh place $(MAKE) place
-	sh scripts/ci_step.sh early $(MAKE) early
-	sh scripts/ci_step.sh equiv $(MAKE) equiv
-	sh scripts/ci_step.sh test_equiv $(MAKE) test-equiv
+	sh scripts/ci_step.sh early $(MAKE) early SIGNOFF_JOBS=4
 	sh scripts/ci_step.sh check_floorplan $(MAKE) check-floorplan
 	sh scripts/ci_step.sh test_check_floorplan $(MAKE) test-check-floorplan
-	@echo "CI: every step passed or is listed as open"
+	sh scripts/ci_step.sh equiv_placed $(MAKE) equiv-placed
+	sh scripts/ci_step.sh route $(MAKE) finish
+	sh scripts/ci_step.sh routed_markers $(MAKE) check-routed-markers
+	sh scripts/ci_step.sh routed_wiring $(MAKE) check-routed-wiring
+	sh scripts/ci_step.sh routed_slack $(MAKE) check-routed-slack
+	sh scripts/ci_step.sh test_check_routed $(MAKE) test-check-routed
+	sh scripts/ci_step.sh test_test_net_slew $(MAKE) test-test-net-slew
+	sh scripts/ci_step.sh early_routed $(MAKE) early-routed SIGNOFF_JOBS=8
+	sh scripts/ci_step.sh equiv $(MAKE) equiv
+	sh scripts/ci_step.sh test_equiv $(MAKE) test-equiv
 
 # The whole sign-off with the project's own measurement scripts
 flow: gds

@@ -90,7 +90,7 @@ inputs_4_cts = flow/cts.tcl flow/test_net_slew.tcl flow/back.mk $(back_hooks) $(
 inputs_5_1_grt = flow/route.tcl flow/test_net_slew.tcl flow/back.mk $(back_hooks) $(back_sdc) $(FLOW_BUILD)/4_cts.odb
 inputs_5_2_route = flow/route.tcl flow/test_net_slew.tcl flow/back.mk $(back_hooks) $(back_sdc) $(FLOW_BUILD)/5_1_grt.odb
 inputs_5_3_eco = flow/eco.tcl flow/test_net_slew.tcl flow/back.mk $(back_hooks) $(back_sdc) $(FLOW_BUILD)/5_2_route.odb
-inputs_6_final = flow/finish.tcl flow/test_net_slew.tcl flow/back.mk $(back_sdc) $(FLOW_BUILD)/5_3_eco.odb
+inputs_6_final = flow/finish.tcl flow/test_net_slew.tcl flow/back.mk $(back_hooks) $(back_sdc) $(FLOW_BUILD)/5_3_eco.odb
 inputs_6_gds = flow/gds.py flow/back.mk $(FLOW_BUILD)/6_final.def
 
 $(FLOW_BUILD)/hash/4_cts.sha: $(FLOW_BUILD)/$(PLACED_STAGE).odb

@@ -79,3 +79,39 @@ test-test-net-slew:
 	$(call expect_failure,test_net_slew,$(PNR) -exit tests/cases/test_net_slew/check.tcl > $(back_logs)/test_net_slew_case.log 2>&1)
 
 test-back-checks: test-clock-report test-vt-share test-virus-ratio test-xprop test-scan-shift test-test-net-slew
+
+# CI's gates on the routed design: router markers after the ECO and at the
+# end, unrouted nets and opens, and the slack of every scene on the extracted
+# wires, each read from the flow's own reports
+ROUTED_REPORTS = $(FLOW_BUILD)/reports
+
+.PHONY: check-routed-markers check-routed-wiring check-routed-slack test-check-routed
+check-routed-markers:
+	$(PYTHON) scripts/check_routed.py markers $(ROUTED_REPORTS)/5_3_eco_drc.rpt $(ROUTED_REPORTS)/6_drc.rpt
+
+check-routed-wiring:
+	$(PYTHON) scripts/check_routed.py wiring $(ROUTED_REPORTS)/6_wiring.rpt
+
+check-routed-slack:
+	$(PYTHON) scripts/check_routed.py slack $(ROUTED_REPORTS)/6_final_slack.rpt
+
+# Each case must fail with the gate's own verdict, not a crash
+routed_cases = tests/cases/check_routed
+define expect_gate_failure
+	@echo "expecting a failure: check_routed $(1) on $(2)"; mkdir -p $(back_logs); \
+	$(PYTHON) scripts/check_routed.py $(1) $(routed_cases)/$(2) > $(back_logs)/check_routed_case.log 2>&1; \
+	status=$$?; cat $(back_logs)/check_routed_case.log; \
+	if [ $$status -eq 1 ] && grep -q '^check_routed: FAIL' $(back_logs)/check_routed_case.log; then \
+	  echo "check_routed $(1): failed as it should"; \
+	else echo "check_routed $(1): did not fail with its verdict on a bad input"; exit 1; fi
+endef
+
+test-check-routed:
+	$(call expect_gate_failure,markers,markers_one.rpt)
+	$(call expect_gate_failure,markers,markers_garbled.rpt)
+	$(call expect_gate_failure,markers,no_such.rpt)
+	$(call expect_gate_failure,wiring,wiring_open.rpt)
+	$(call expect_gate_failure,wiring,wiring_unrouted.rpt)
+	$(call expect_gate_failure,wiring,wiring_unchecked.rpt)
+	$(call expect_gate_failure,slack,slack_negative.rpt)
+	$(call expect_gate_failure,slack,slack_missing.rpt)

@@ -93,6 +93,25 @@ if {[file exists $reports/6_drc.rpt]} {
 }
 puts "router markers: $markers"
 
+# Unrouted nets and opens
+# A net with two or more pins and no wire is unrouted. The wiring hook looks
+# for opens in the wires by metal alone and sets wiring_faults; without it the
+# report says unchecked, which the CI gate fails.
+set unrouted {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+  if {$pins >= 2 && [$net getWire] eq "NULL"} { lappend unrouted [$net getName] }
+}
+set ::wiring_faults unchecked
+foreach hook [glob -nocomplain tools/hooks/final_wiring.tcl] { source $hook }
+set report [open $reports/6_wiring.rpt w]
+puts $report "unrouted nets: [llength $unrouted]"
+foreach name $unrouted { puts $report "unrouted: $name" }
+puts $report "wiring faults: $::wiring_faults"
+close $report
+puts "unrouted nets: [llength $unrouted], wiring faults: $::wiring_faults"
+
 # Final layout
 # Extraction drops the router's patches from the database, so the database and
 # the DEF (which sign-off reads) are written before it.
@@ -106,12 +125,19 @@ extract_parasitics -ext_model_file $rules
 write_spef $build/6_final.spef
 read_spef $build/6_final.spef
 
+# Worst slack of each scene on the extracted wires, also for the CI gate
+set report [open $reports/6_final_slack.rpt w]
+puts $report [format "%-14s %10s %10s" scene setup_ps hold_ps]
 foreach mode $modes {
   foreach corner {slow typical fast} {
     set scene ${mode}_$corner
-    puts [format "%-14s setup %7.1f ps  hold %7.1f ps" $scene [sta::worst_slack -max -scene $scene] [sta::worst_slack -min -scene $scene]]
+    set setup [sta::worst_slack -max -scene $scene]
+    set hold [sta::worst_slack -min -scene $scene]
+    puts [format "%-14s setup %7.1f ps  hold %7.1f ps" $scene $setup $hold]
+    puts $report [format "%-14s %10.2f %10.2f" $scene $setup $hold]
   }
 }
+close $report
 report_checks -path_delay max -group_path_count 5 > $reports/6_final_timing.rpt
 report_checks -path_delay min -group_path_count 5 >> $reports/6_final_timing.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_final_electrical.rpt
