@@ -71,6 +71,7 @@ ci-layout:
 	sh scripts/ci_step.sh routed_markers $(MAKE) check-routed-markers
 	sh scripts/ci_step.sh routed_wiring $(MAKE) check-routed-wiring
 	sh scripts/ci_step.sh routed_slack $(MAKE) check-routed-slack
+	sh scripts/ci_step.sh routed_structure $(MAKE) check-routed-structure
 	sh scripts/ci_step.sh test_check_routed $(MAKE) test-check-routed
 	sh scripts/ci_step.sh test_test_net_slew $(MAKE) test-test-net-slew
 	sh scripts/ci_step.sh early_routed $(MAKE) early-routed SIGNOFF_JOBS=8

@@ -81,11 +81,12 @@ test-test-net-slew:
 test-back-checks: test-clock-report test-vt-share test-virus-ratio test-xprop test-scan-shift test-test-net-slew
 
 # CI's gates on the routed design: router markers after the ECO and at the
-# end, unrouted nets and opens, and the slack of every scene on the extracted
-# wires, each read from the flow's own reports
+# end, unrouted nets and opens, the slack of every scene on the extracted
+# wires, and illegal macros and unconnected supply pins, each read from the
+# flow's own reports
 ROUTED_REPORTS = $(FLOW_BUILD)/reports
 
-.PHONY: check-routed-markers check-routed-wiring check-routed-slack test-check-routed
+.PHONY: check-routed-markers check-routed-wiring check-routed-slack check-routed-structure test-check-routed
 check-routed-markers:
 	$(PYTHON) scripts/check_routed.py markers $(ROUTED_REPORTS)/5_3_eco_drc.rpt $(ROUTED_REPORTS)/6_drc.rpt
 
@@ -94,6 +95,9 @@ check-routed-wiring:
 
 check-routed-slack:
 	$(PYTHON) scripts/check_routed.py slack $(ROUTED_REPORTS)/6_final_slack.rpt
+
+check-routed-structure:
+	$(PYTHON) scripts/check_routed.py structure $(ROUTED_REPORTS)/6_structure.rpt
 
 # Each case must fail with the gate's own verdict, not a crash
 routed_cases = tests/cases/check_routed
@@ -115,3 +119,5 @@ test-check-routed:
 	$(call expect_gate_failure,wiring,wiring_unchecked.rpt)
 	$(call expect_gate_failure,slack,slack_negative.rpt)
 	$(call expect_gate_failure,slack,slack_missing.rpt)
+	$(call expect_gate_failure,structure,structure_overlap.rpt)
+	$(call expect_gate_failure,structure,structure_unconnected.rpt)

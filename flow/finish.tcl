@@ -112,6 +112,59 @@ puts $report "wiring faults: $::wiring_faults"
 close $report
 puts "unrouted nets: [llength $unrouted], wiring faults: $::wiring_faults"
 
+# Macros and supply pins
+# A macro must be placed inside the core in its planned orientation (N or FN)
+# without overlapping another, and every supply pin of every cell and macro
+# must be on a supply net.
+set core [$block getCoreArea]
+set macros {}
+set illegal {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ni {PLACED FIXED FIRM LOCKED}} { lappend illegal "$name [$inst getPlacementStatus]" }
+  if {[$inst getOrient] ni {R0 MY}} { lappend illegal "$name orientation [$inst getOrient]" }
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    lappend illegal "$name outside the core"
+  }
+  foreach other $macros {
+    set other_box [$other getBBox]
+    if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+      lappend illegal "$name overlaps [$other getName]"
+    }
+  }
+  lappend macros $inst
+}
+set supply_pins 0
+set unconnected {}
+set supply_terms {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set master_name [$master getName]
+  if {![dict exists $supply_terms $master_name]} {
+    set names {}
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] in {POWER GROUND}} { lappend names [$mterm getName] }
+    }
+    dict set supply_terms $master_name $names
+  }
+  foreach pin [dict get $supply_terms $master_name] {
+    incr supply_pins
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {POWER GROUND}} { lappend unconnected "[$inst getName]/$pin" }
+  }
+}
+set report [open $reports/6_structure.rpt w]
+puts $report "macros: [llength $macros]"
+foreach fault $illegal { puts $report "illegal: $fault" }
+puts $report "illegal macros: [llength $illegal]"
+puts $report "supply pins: $supply_pins"
+foreach pin [lrange $unconnected 0 49] { puts $report "unconnected: $pin" }
+puts $report "unconnected supply pins: [llength $unconnected]"
+close $report
+puts "macros: [llength $macros], [llength $illegal] faults; supply pins: $supply_pins, [llength $unconnected] unconnected"
+
 # Final layout
 # Extraction drops the router's patches from the database, so the database and
 # the DEF (which sign-off reads) are written before it.

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""The routed design's reports held to CI's gates: router markers, unrouted nets and opens, slack."""
+"""The routed design's reports held to CI's gates: router markers, unrouted nets and opens, slack, macros and supply pins."""
 
 import argparse
 import re
@@ -102,11 +102,46 @@ def slack(path, modes, corners):
     print(f"check_routed: PASS, no negative slack in {len(scenes)} scenes")
 
 
+# Macros and supply pins
+# The finishing stage writes one line for each illegal macro and for up to 50
+# unconnected supply pins, each under its count.
+def structure(path, macro_count):
+    counts = {}
+    illegal = []
+    unconnected = []
+    for number, line in enumerate(read_lines(path), 1):
+        count = re.fullmatch(r"(macros|illegal macros|supply pins|unconnected supply pins): (\d+)", line)
+        fault = re.fullmatch(r"(illegal|unconnected): (.+)", line)
+        if count and count.group(1) not in counts:
+            counts[count.group(1)] = int(count.group(2))
+        elif fault:
+            (illegal if fault.group(1) == "illegal" else unconnected).append(fault.group(2))
+        else:
+            fail(f"{path}:{number}: cannot parse '{line}'")
+    missing = [name for name in ("macros", "illegal macros", "supply pins", "unconnected supply pins") if name not in counts]
+    if missing:
+        fail(f"{path} lacks the counts of {', '.join(missing)}")
+    if counts["illegal macros"] != len(illegal) or len(unconnected) != min(counts["unconnected supply pins"], 50):
+        fail(f"{path}: the counts do not match the lines that it lists")
+    print(f"check_routed: {counts['macros']} macros, {counts['illegal macros']} illegal; "
+          f"{counts['supply pins']} supply pins, {counts['unconnected supply pins']} unconnected")
+    for text in illegal[:10] + unconnected[:10]:
+        print(f"check_routed: {text}")
+    if counts["macros"] != macro_count:
+        fail(f"{counts['macros']} macros where the design has {macro_count}")
+    if not counts["supply pins"]:
+        fail("no supply pin was found")
+    if illegal or counts["unconnected supply pins"]:
+        fail(f"{len(illegal)} illegal macros and {counts['unconnected supply pins']} unconnected supply pins")
+    print("check_routed: PASS, every macro legal and every supply pin connected")
+
+
 parser = argparse.ArgumentParser(description=__doc__)
-parser.add_argument("gate", choices=["markers", "wiring", "slack"])
+parser.add_argument("gate", choices=["markers", "wiring", "slack", "structure"])
 parser.add_argument("reports", nargs="+")
 parser.add_argument("--modes", default="func,shift,mbist", help="modes that the slack report must hold")
 parser.add_argument("--corners", default="slow,fast", help="corners that the slack report must hold")
+parser.add_argument("--macros", type=int, default=26, help="macros that the design holds")
 args = parser.parse_args()
 
 if args.gate == "markers":
@@ -115,5 +150,7 @@ elif len(args.reports) != 1:
     fail(f"{args.gate} takes one report")
 elif args.gate == "wiring":
     wiring(args.reports[0])
+elif args.gate == "structure":
+    structure(args.reports[0], args.macros)
 else:
     slack(args.reports[0], args.modes.split(","), args.corners.split(","))
