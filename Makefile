@@ -39,44 +39,57 @@ early-routed: $(FLOW_BUILD)/6_final.def
 
 $(FLOW_BUILD)/3_place.def: $(FLOW_BUILD)/3_place.odb
 
-# What CI runs on every landing, in two lanes side by side. The RTL lane runs
-# the bench with coverage and mutants, and the short bench at 16 tracker
-# entries. The layout lane builds the design at full size through placement
-# (with the early sign-off, the floorplan check and the placed netlist's
-# equivalence), then the clock tree, global and detailed routing, the ECO and
-# the finishing stage; it holds the routed design to the gates of
-# flow/checks.mk, runs the early sign-off on it, and proves the routed netlist
-# equal to the RTL. Each check's bad-input test runs in the same lane.
-# A step that fails stops its lane unless signoff/pending lists it as open,
-# under the key flow:STEP.
-# The RTL lane's sign-off takes CI_RTL_JOBS cores, beside the layout's four
-# (eight while routing).
+# What CI runs on every landing, in lanes side by side:
+# - ci-rtl: the bench with coverage and mutants, and the short bench at 16
+#   tracker entries
+# - ci-place, then ci-route: the layout at full size through placement, then
+#   the clock tree, global and detailed routing, the ECO and the finishing stage
+# - ci-placed, beside ci-route: the early sign-off, the floorplan check and the
+#   equivalence of the placed design
+# - ci-routed and ci-routed-early, once the layout is finished: the gates of
+#   flow/checks.mk, the equivalence of the routed netlist with the RTL, and
+#   the early sign-off on the routed DEF
+# Each check's bad-input test runs in its lane. A step that fails stops its
+# lane unless signoff/pending lists it as open, under the key flow:STEP.
+# The lanes that read a finished layout while another lane runs make on the
+# flow take its files as they are (-o), so that two makes never rewrite the
+# stages' hash files at once.
 CI_RTL_JOBS ?= 6
-.PHONY: ci-rtl ci-layout
+ci_placed = -o $(FLOW_BUILD)/3_place.odb -o $(FLOW_BUILD)/3_place.def
+ci_finished = -o $(FLOW_BUILD)/6_final.odb -o $(FLOW_BUILD)/6_final.def
+.PHONY: ci-rtl ci-place ci-placed ci-route ci-routed ci-routed-early
 ci:
-	@$(MAKE) --no-print-directory -j 2 --output-sync=target ci-rtl ci-layout
+	@$(MAKE) --no-print-directory -j 4 ci-rtl ci-placed ci-routed ci-routed-early
 	@echo "CI: every step passed or is listed as open"
 
 ci-rtl:
 	sh scripts/ci_step.sh function $(MAKE) function SIGNOFF_JOBS=$(CI_RTL_JOBS)
 	sh scripts/ci_step.sh bench16 $(MAKE) bench16
 
-ci-layout:
+ci-place:
 	sh scripts/ci_step.sh place $(MAKE) place
-	sh scripts/ci_step.sh early $(MAKE) early SIGNOFF_JOBS=4
-	sh scripts/ci_step.sh check_floorplan $(MAKE) check-floorplan
+
+ci-placed: ci-place
+	sh scripts/ci_step.sh early $(MAKE) $(ci_placed) early SIGNOFF_JOBS=4
+	sh scripts/ci_step.sh check_floorplan $(MAKE) $(ci_placed) check-floorplan
 	sh scripts/ci_step.sh test_check_floorplan $(MAKE) test-check-floorplan
 	sh scripts/ci_step.sh equiv_placed $(MAKE) equiv-placed
+
+ci-route: ci-place
 	sh scripts/ci_step.sh route $(MAKE) finish
+
+ci-routed: ci-route
 	sh scripts/ci_step.sh routed_markers $(MAKE) check-routed-markers
 	sh scripts/ci_step.sh routed_wiring $(MAKE) check-routed-wiring
 	sh scripts/ci_step.sh routed_slack $(MAKE) check-routed-slack
 	sh scripts/ci_step.sh routed_structure $(MAKE) check-routed-structure
 	sh scripts/ci_step.sh test_check_routed $(MAKE) test-check-routed
 	sh scripts/ci_step.sh test_test_net_slew $(MAKE) test-test-net-slew
-	sh scripts/ci_step.sh early_routed $(MAKE) early-routed SIGNOFF_JOBS=8
 	sh scripts/ci_step.sh equiv $(MAKE) equiv
 	sh scripts/ci_step.sh test_equiv $(MAKE) test-equiv
+
+ci-routed-early: ci-route
+	sh scripts/ci_step.sh early_routed $(MAKE) $(ci_finished) early-routed SIGNOFF_JOBS=8
 
 # The whole sign-off with the project's own measurement scripts
 flow: gds
