@@ -1,12 +1,13 @@
 CI through detailed routing
 ===========================
 
-Until commit 688f03c, CI stopped at placement and proved the placed netlist, so the routed design was built only by make signoff. From that commit on, ``make ci`` builds the layout at full size through the clock tree, global and detailed routing, the ECO and the finishing stage, holds the routed design to four gates, runs the early sign-off on the routed DEF, and proves the routed netlist equal to the RTL. Two runs of CI from a fresh clone with an empty HOME decided its form:
+Until commit 688f03c, CI stopped at placement and proved the placed netlist, so the routed design was built only by make signoff. From that commit on, ``make ci`` builds the layout at full size through the clock tree, global and detailed routing, the ECO and the finishing stage, holds the routed design to four gates, runs the early sign-off on the routed DEF, and proves the routed netlist equal to the RTL. Runs of CI from a fresh clone with an empty HOME decided its form and confirmed it:
 
 - ci-route-1, at commit 688f03c, ran the layout steps one after the other in one lane, beside the RTL lane. It passed in 56.4 min (19:36:06 to 20:32:31 UTC on 2026-12-25).
 - ci-route-2, at commit df2a3a6, runs the placed checks beside the clock tree and the routed design's early sign-off beside its gates and proofs. It passed in 48.8 min (20:32:50 to 21:21:38), with the same figures (runs/excerpts/ci-route-2.txt).
+- ci-route-3, at commit ddd4822 (the records of the first two), passed in 53.6 min (21:25:56 to 22:19:29), while a whole sign-off run (signoff-7) ran beside it.
 
-Both layouts are final-7 again: the final DEF of each run has the same MD5 sum (05c9cb56) as final-7's and release 1.0's, since every stage runs with its thread count pinned.
+All three layouts are final-7 again: the final DEF of each run has the same MD5 sum (05c9cb56) as final-7's and release 1.0's, since every stage runs with its thread count pinned.
 
 Gates on the routed design
 --------------------------
@@ -135,7 +136,14 @@ Times are from the logs' write times, in seconds. Final-7's come from its build 
      - 3,385 (56.4 min)
      - 2,928 (48.8 min)
 
-CI takes this long because it lays out the whole design: the clock-tree stage alone takes 24 to 28 min at the four threads that keep the layout equal to final-7's, and the early sign-off takes about 8.5 min on each of the placed and routed designs. Of the tree stage's 1,686 s in ci-route-2, its timed commands account for 655 s (the timing repair after the tree 467 s, the tree builder 53 s); its log does not break down the rest. Running the placed checks beside the tree made the tree 226 s slower but took 590 s off the critical path.
+CI takes this long because it lays out the whole design: the clock-tree stage alone takes 24 to 28 min at the four threads that keep the layout equal to final-7's, and the early sign-off takes about 8.5 min on each of the placed and routed designs. Of the tree stage's 1,686 s in ci-route-2, its timed commands account for 655 s (the timing repair after the tree 467 s, the tree builder 53 s); its log does not break down the rest. We expect most of it to be the search for each SRAM clock pin's net (26 pins, up to 12 nets each), where every try re-estimates the wires and asks the timer for the pin's arrival, but this has not been measured. Running the placed checks beside the tree made the tree 226 s slower but took 590 s off the critical path.
+
+Weaknesses of the gates
+-----------------------
+
+- The structure gate checks supply connections in the netlist (each supply pin on a supply net), not in metal; the grid's metal is judged only by sign-off's grid and drop checks, which CI does not run.
+- The slack gate reads each scene's worst slack; a scene with no constrained path would report a very large slack and pass. The early sign-off's constrained check, run on the same DEF, is what catches unconstrained endpoints.
+- The unrouted-net count takes nets with two or more pins, so a net with a single pin (an undriven input or an output without load) is not judged by this gate.
 
 What was not run
 ----------------

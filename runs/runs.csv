@@ -1,4 +1,6 @@
 run,commit,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC,cell area um2,cells,note
+signoff-7,ddd4822,signoff run on final-7 against the new die-area goal (79551 um2),+19.2,,+6.6,,routing: no marker; drc passes in the judged rules,13186,84558,SIGNOFF PASS at pag (30 passed); goals 3 of 3 (die 79551 um2); record 25 of 25; control mutants 90% (mutant 102 proved equivalent)
+ci-route-3,ddd4822,make ci from a fresh clone with an empty HOME: layout through 6_final (lanes side by side; beside signoff-7),+19.5,0,+6.7,653 tracks at global route (all with free tracks),0 router markers,47952 (design area),84558,final-7 byte for byte; every CI step passes; 53.6 min beside a whole sign-off
 ci-route-2,df2a3a6,make ci from a fresh clone with an empty HOME: layout through 6_final (lanes side by side),+19.5,0,+6.7,653 tracks at global route (all with free tracks),0 router markers,47952 (design area),84558,final-7 byte for byte; routed gates pass; early sign-off on the routed DEF and the routed proof pass; 48.8 min
 ci-route-1,688f03c,make ci from a fresh clone with an empty HOME: layout through 6_final (one layout lane),+19.5,0,+6.7,653 tracks at global route (all with free tracks),0 router markers,47952 (design area),84558,final-7 byte for byte; routed gates pass; early sign-off on the routed DEF and the routed proof pass; 56.4 min
 release-1.0,bc2b310,signoff run --release from a clean checkout (layout rebuilt by make signoff; final-7 byte for byte),+19.2,,+6.6,,routing: no marker; drc passes in the judged rules,13186,84558,SIGNOFF PASS at pag with the release bars (30 passed); every figure as signoff-6; the own virus-ratio check fails (1.21); not signed off
