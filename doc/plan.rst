@@ -536,6 +536,26 @@ Test
 
 Full scan: every flop but the two stages of each reset synchronizer is on a chain. Chains are stitched by location after global placement, one clock per chain (chain 47 holds the tck domain), none ending on a synchronizer's first stage, each at most about 600 flops. The memory BIST runs march C- (10N) on all 26 macros at the core clock, four banks at a time and then both descriptor macros, so that BIST power stays below the functional power virus. Its control and results form a 64-bit IEEE 1149.1 test data register on tck.
 
+Power measurement
+-----------------
+
+The power-virus requirement compares the standard-cell power of two bench runs on the final netlist, and the drop analysis takes its currents from the same runs. We measure each run over its steady part only, so that the lead-in (reset, configuration and the filling of the first slots) and the drain at the end, in which the block idles, dilute neither figure. The same windows serve the ratio and the drop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - window
+     - why
+   * - power virus (``test=virus``)
+     - from the bench's figure virus_start_ns to virus_end_ns, 20,000 cycles from the first channel beat (899.7 to 15,079.7 ns)
+     - the specification defines the virus as its 20,000 saturated cycles, and the bench checks in each of them that both streams offer a beat
+   * - sustained workload (``test=workload``)
+     - from cycle 3,446, when the last of the four channel ports starts its first plane-page, to cycle 50,448, when the first port to finish ends its last (2,444 to 35,767 ns at 0.709 ns)
+     - in this span every channel port sends one beat a cycle, the block's sustained rate, and both input streams deliver
+
+The bench prints no figure for the workload's span, so the sign-off configuration holds it as times. They come from the channel start cycles of a trace run of the workload test on the RTL (``+trace``: the four ports start their first plane-pages at cycles 1,296, 1,451, 2,364 and 3,446 and their last at 46,352, 46,507, 47,436 and 48,519, each 4,096 cycles long), and hold for every netlist that is cycle-equivalent to the RTL. They must be taken again when the workload's traffic or the block's latency changes.
+
 RTL freeze
 ----------
 

@@ -1,10 +1,11 @@
-include = ["signoff/pag.limits.toml", "signoff/power_sources.toml"]
+include = ["signoff/pag.limits.toml", "signoff/power_sources.toml", "signoff/window-$workload.toml"]
 name = "pag-$workload"
 design = "design.json"
 patience = 3
 
 # The power virus is the sign-off workload; -D workload=workload runs the
-# sustained workload for the IR comparison.
+# sustained workload for the IR comparison. Each run's power window stands in
+# its own file.
 [vars]
 workload = "virus"
 
