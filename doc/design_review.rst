@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work against the requirements by reviewers who had no part in it: one for ordinary operation, one for limits, errors and mode changes, one for the budgets. A second reading of the plan added the four cases R2-1 to R2-4. The change of the second RTL freeze (the tracker's die turn and the framing of sectors by count) had the same review, given only the requirements, the plan and the change, which gave CR-1 to CR-5. Each row gives the failing case, the fix taken into the specification, and the bench run or flow run that covers it. Bench runs are named by their plusargs (``test=NAME``).
+The plan was reviewed before design work against the requirements by reviewers who had no part in it: one for ordinary operation, one for limits, errors and mode changes, one for the budgets. A second reading of the plan added the four cases R2-1 to R2-4. The change of the second RTL freeze (the tracker's die turn and the framing of sectors by count) had the same review, given only the requirements, the plan and the change, which gave CR-1 to CR-5. The clock gates of the third freeze (the SRAM clocks, the bank control, the tracker's lookup results, the intakes' pin and CRC registers and the sequencer's plane-page identity) were reviewed by one reviewer given only the requirements and the change, which gave CR-6 to CR-10. The reviewer worked each case in a short simulation of the modules before and after the change. Each row gives the failing case, the fix taken into the specification, and the bench run or flow run that covers it. Bench runs are named by their plusargs (``test=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -142,3 +142,28 @@ The plan was reviewed before design work against the requirements by reviewers w
      - minor
      - The plan records the 64-entry decision, and the outline is derived again from the second freeze and fixed in the floorplan stage, which stops a netlist over 58% of its core.
      - floorplan stage (stopped the first figures at 58.95%); ``make check-floorplan`` in CI
+   * - CR-6
+     - A first header waits in the host intake's pin register when a BIST run starts (the intake counts as between plane-pages). With BIST in the pin register's gate enable, the register loads the next beat, which the sender holds on the port, in every BIST cycle; after the run the header is lost and the plane-page is reported as a format error, or its CRC fails. The CRC register is clocked through BIST in the same way.
+     - serious
+     - The pin register's gate is enabled by an accepted beat or reset, and the CRC's by a beat leaving the pin register or reset; neither takes BIST activity (Plan, clocks, resets and modes).
+     - ``make test-bist-pause`` (a header accepted at offsets around a BIST start, then the plane-page checked at its channel port); it fails with BIST in the pin register's enable
+   * - CR-7
+     - With BIST in the enable, the sequencer's plane-page identity and read length load the next queued plane-page's fields while BIST pauses a plane-page in progress, so the rest of that plane-page is read from the wrong slot and framed at the wrong length.
+     - serious
+     - The identity gate is enabled by no plane-page in progress or reset, and takes no BIST activity. A run starts only when the sequencer is idle (interface specification, memory BIST), so the ports cannot reach this case, and no test covers it.
+     - none at the ports; the fix is in the RTL of the third freeze
+   * - CR-8
+     - A reset of one cycle during a tracker lookup leaves the die group's lookup results (pass, entry, size) set with the group clock stopped, and the OR of the groups then corrupts later results.
+     - minor
+     - None needed: the results clear at the second edge of the internal reset, and the specification's minimum reset of 8 clk cycles gives the internal reset at least 7 edges through the two-flop synchronizer (interface specification, resets).
+     - ``test=resets`` (resets at the minimum length in mid-traffic, then traffic checked)
+   * - CR-9
+     - The comment on the bank control gate said that every gated register loads its own value while the bank is idle, which the expected-bit stages do not.
+     - minor
+     - Comment corrected.
+     - none needed
+   * - CR-10
+     - The intakes' pin register gate is enabled from in_valid, which arrives 320 ps into the cycle and must settle at the gate ahead of the clock at the flops.
+     - minor
+     - The path is timed as a clock-gating check; its slack is read in every mode and corner.
+     - sign-off timing (run power-recovery-1 gives the gate's slack)

@@ -121,3 +121,21 @@ test-check-routed:
 	$(call expect_gate_failure,slack,slack_missing.rpt)
 	$(call expect_gate_failure,structure,structure_overlap.rpt)
 	$(call expect_gate_failure,structure,structure_unconnected.rpt)
+
+# A BIST start through the TAP while a plane-page's first header waits in the
+# block: the run passes and the plane-page leaves as it would without BIST.
+# BIST_PAUSE_RTL can point at another copy of the RTL.
+BIST_PAUSE_DIR ?= $(FLOW_BUILD)/bist_pause
+BIST_PAUSE_RTL ?= rtl
+BIST_PAUSE_MODELS = tb/models/clock_gates.v tb/models/fakeram_256x128.v tb/models/fakeram7_128x64.v
+
+.PHONY: test-bist-pause
+test-bist-pause:
+	@mkdir -p $(BIST_PAUSE_DIR)
+	@for file in $$(cat rtl/files.f); do echo $(BIST_PAUSE_RTL)/$${file#rtl/}; done > $(BIST_PAUSE_DIR)/files.f
+	@for file in $(BIST_PAUSE_MODELS) tests/bist_pause_tb.sv; do echo $$file; done >> $(BIST_PAUSE_DIR)/files.f
+	@log=$(BIST_PAUSE_DIR)/bist_pause.log; \
+	$(SIM_RUN) $(BIST_PAUSE_DIR)/files.f bist_pause_tb > $$log 2>&1; \
+	grep -e '^RUN' $$log; grep -m 5 -e '^ERROR' $$log; tail -n 1 $$log; \
+	if [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then echo "test-bist-pause: pass"; \
+	else echo "test-bist-pause: FAIL, see $$log"; exit 1; fi

@@ -71,11 +71,22 @@ module desc_bank (
     ram_wdata <= wdata_next;
   end
 
+  // The macro is clocked only in the cycles in which it is accessed (functional or BIST).
+  // Its output holds while it is not, as it does with ce low.
+  wire ram_clk;
+
+  clock_gate u_cg_ram (
+    .clk    (clk),
+    .en     (ram_ce | rst),
+    .test_en(cg_test),
+    .gclk   (ram_clk)
+  );
+
   // macro
   wire [63:0] ram_rdata;
 
   sram_sp_128x64 u_ram (
-    .clk  (clk),
+    .clk  (ram_clk),
     .ce   (ram_ce),
     .we   (ram_we),
     .addr (ram_addr),

@@ -264,15 +264,37 @@ module intake #(
     end
   end
 
-  // The data side loads whenever ready is up, so that in_valid drives only a few flops.
-  always @(posedge clk) begin
-    if (ready) begin
-      pin_data <= in_data;
-      pin_last <= in_last;
-      pin_header <= header_next;
-    end
-    if (pin_take)
-      crc <= crc_next;
+  // The data side is clocked only on an accepted beat. The gate's enable comes from in_valid,
+  // a late input, and must settle before the clock reaches the gate, ahead of the flops.
+  // Unlike the other gates it leaves BIST out, since a header that waits here must outlast
+  // a BIST run.
+  wire pin_clk;
+
+  clock_gate u_cg_pin (
+    .clk    (clk),
+    .en     (accept | rst),
+    .test_en(cg_test),
+    .gclk   (pin_clk)
+  );
+
+  always @(posedge pin_clk) begin
+    pin_data <= in_data;
+    pin_last <= in_last;
+    pin_header <= header_next;
+  end
+
+  // running CRC, clocked as each beat leaves the pin register, and held through BIST
+  wire crc_clk;
+
+  clock_gate u_cg_crc (
+    .clk    (clk),
+    .en     (pin_take | rst),
+    .test_en(cg_test),
+    .gclk   (crc_clk)
+  );
+
+  always @(posedge crc_clk) begin
+    crc <= crc_next;
   end
 
   // first header register, clocked only between plane-pages

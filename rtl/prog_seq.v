@@ -233,22 +233,34 @@ module prog_seq (
         q_data <= n_data;
       end
 
-      // These load while no plane-page is being read, so that start enables none of them.
+      // read request, loaded every cycle
       always @(posedge clk) begin
         count <= started ? count + {9'd0, more} : 10'd1;
         rq_bank <= started ? {cur_slot, count[9:8]} : {next_slot, 2'd0};
         rq_addr <= started ? count[7:0] : 8'd0;
         rq_last <= started & last;
-        if (~started) begin
-          cur_slot <= next_slot;
-          cur_last <= (next_size == 2'd0) ? 10'd255 : (next_size == 2'd1) ? 10'd511 : 10'd1023;
-          id_unit_r <= next[37:31];
-          id_plane_r <= next[22:21];
-          id_page_r <= next[20:19];
-          id_die_low <= next[18:17];
-          id_wl_r <= next[16:1];
-          id_mode_r <= next[0];
-        end
+      end
+
+      // Plane-page identity, clocked only between plane-pages. BIST is left out of the enable,
+      // since a plane-page that BIST pauses keeps its identity.
+      wire ident_clk;
+
+      clock_gate u_cg_ident (
+        .clk    (clk),
+        .en     (~started | rst),
+        .test_en(cg_test),
+        .gclk   (ident_clk)
+      );
+
+      always @(posedge ident_clk) begin
+        cur_slot <= next_slot;
+        cur_last <= (next_size == 2'd0) ? 10'd255 : (next_size == 2'd1) ? 10'd511 : 10'd1023;
+        id_unit_r <= next[37:31];
+        id_plane_r <= next[22:21];
+        id_page_r <= next[20:19];
+        id_die_low <= next[18:17];
+        id_wl_r <= next[16:1];
+        id_mode_r <= next[0];
       end
 
       // completion queue: a drained plane-page leaves the plane-page queue's head

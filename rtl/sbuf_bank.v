@@ -23,10 +23,31 @@ module sbuf_bank (
   output wire         bist_err
 );
 
-  // BIST select, registered here so that its fan-out stays local
-  reg bist_mode;
+  // Bank control clock. The control registers hold while the bank is idle, so their
+  // clock runs only around an access, a read in flight and BIST. In an idle bank every one
+  // of them but the expected-bit stages would load the value it holds, and those stages
+  // matter only under a compare, which keeps the clock running.
+  reg  bist_mode;
+  reg  ram_ce;
+  reg  rd_stage1;
+  reg  rd_stage2;
+  reg  rd_stage3;
+  reg  cmp_stage1;
+  reg  cmp_stage2;
+  reg  cmp_stage3;
+  reg  err_q;
+  wire ctrl_clk;
 
-  always @(posedge clk) begin
+  clock_gate u_cg_ctrl (
+    .clk    (clk),
+    .en     (wr_en | rd_en | ram_ce | rd_stage1 | rd_stage2 | rd_stage3 | cmp_stage1 | cmp_stage2 |
+             cmp_stage3 | err_q | bist_on | bist_mode | rst),
+    .test_en(cg_test),
+    .gclk   (ctrl_clk)
+  );
+
+  // BIST select, registered here so that its fan-out stays local
+  always @(posedge ctrl_clk) begin
     if (rst)
       bist_mode <= 1'b0;
     else
@@ -42,19 +63,18 @@ module sbuf_bank (
   wire [127:0] wdata_next = bist_mode ? {128{bist_wbit}} : wr_data;
 
   // input register, wired straight to the macro pins
-  reg         ram_ce;
   reg         ram_we;
   reg [7:0]   ram_addr;
   reg [127:0] ram_wdata;
 
-  always @(posedge clk) begin
+  always @(posedge ctrl_clk) begin
     if (rst)
       ram_ce <= 1'b0;
     else
       ram_ce <= ce_next;
   end
 
-  always @(posedge clk) begin
+  always @(posedge ctrl_clk) begin
     if (ce_next) begin
       ram_we <= we_next;
       ram_addr <= addr_next;
@@ -74,11 +94,22 @@ module sbuf_bank (
     ram_wdata <= wdata_next;
   end
 
+  // The macro is clocked only in the cycles in which it is accessed (functional or BIST).
+  // Its output holds while it is not, as it does with ce low.
+  wire ram_clk;
+
+  clock_gate u_cg_ram (
+    .clk    (clk),
+    .en     (ram_ce | rst),
+    .test_en(cg_test),
+    .gclk   (ram_clk)
+  );
+
   // macro
   wire [127:0] ram_rdata;
 
   sram_sp_256x128 u_ram (
-    .clk  (clk),
+    .clk  (ram_clk),
     .ce   (ram_ce),
     .we   (ram_we),
     .addr (ram_addr),
@@ -87,17 +118,11 @@ module sbuf_bank (
   );
 
   // read and compare pipeline
-  reg rd_stage1;
-  reg rd_stage2;
-  reg rd_stage3;
-  reg cmp_stage1;
-  reg cmp_stage2;
-  reg cmp_stage3;
   reg ebit_stage1;
   reg ebit_stage2;
   reg ebit_stage3;
 
-  always @(posedge clk) begin
+  always @(posedge ctrl_clk) begin
     if (rst) begin
       rd_stage1 <= 1'b0;
       rd_stage2 <= 1'b0;
@@ -115,7 +140,7 @@ module sbuf_bank (
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge ctrl_clk) begin
     ebit_stage1 <= bist_ebit;
     ebit_stage2 <= ebit_stage1;
     ebit_stage3 <= ebit_stage2;
@@ -141,9 +166,8 @@ module sbuf_bank (
 
   // compare against the expected all-zero or all-one word
   wire mismatch = |(out_data ^ {128{ebit_stage3}});
-  reg  err_q;
 
-  always @(posedge clk) begin
+  always @(posedge ctrl_clk) begin
     if (rst)
       err_q <= 1'b0;
     else

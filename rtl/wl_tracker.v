@@ -120,7 +120,12 @@ module wl_tracker #(
       reg [GROUP*12-1:0] drained;
 
       // group clock
-      wire group_en = touch0 | touch1 | touch2 | (|kv) | dv | rst | bist_on;
+      // The result registers are on this clock too. They compute zeros whenever kv and dv are
+      // low, so the clock runs one more cycle after a result to clear it.
+      reg [1:0] r_valid;
+      reg       r_fin_valid;
+      wire      group_en = touch0 | touch1 | touch2 | (|kv) | dv | (|r_valid) | r_fin_valid | rst |
+                           bist_on;
       wire gclk;
 
       clock_gate u_cg (
@@ -303,16 +308,14 @@ module wl_tracker #(
         end
       end
 
-      // result registers, on the free-running clock so that they clear
-      reg [1:0]  r_valid;
+      // result registers
       reg [1:0]  r_pass;
       reg [1:0]  r_wait;
       reg [1:0]  r_alloc;
       reg [13:0] r_entry;
       reg [3:0]  r_size;
-      reg        r_fin_valid;
 
-      always @(posedge clk) begin
+      always @(posedge gclk) begin
         if (rst) begin
           r_valid <= 2'b00;
           r_fin_valid <= 1'b0;
