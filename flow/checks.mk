@@ -27,6 +27,19 @@ define clock_report
 	if [ $$status -ne 0 ]; then echo "clock_report: FAIL"; exit 1; fi; echo "clock_report: PASS"
 endef
 
+# Where the hold cells of the final layout sit and why: func, shift and mbist
+# at FF and func at SS, merged into tables (a record, not a gate)
+HOLD_CENSUS_DIR ?= $(FLOW_BUILD)/hold_census
+.PHONY: hold-census
+hold-census: $(FLOW_BUILD)/6_final.odb
+	@mkdir -p $(HOLD_CENSUS_DIR)
+	printf '%s\n' "func fast" "shift fast" "mbist fast" "func slow" | \
+	  xargs -P 2 -L 1 sh -c 'MODE=$$0 CORNER=$$1 NETLIST=$(FLOW_BUILD)/6_final.v SPEF=$(FLOW_BUILD)/6_final.spef \
+	    OUT=$(HOLD_CENSUS_DIR)/$$0_$$1.txt $(STA) -no_init -no_splash -exit scripts/hold_census.tcl \
+	    > $(HOLD_CENSUS_DIR)/$$0_$$1.log 2>&1'
+	$(PYTHON) scripts/hold_census.py $(HOLD_CENSUS_DIR)/census.rst $(HOLD_CENSUS_DIR)/func_fast.txt \
+	  $(HOLD_CENSUS_DIR)/shift_fast.txt $(HOLD_CENSUS_DIR)/mbist_fast.txt $(HOLD_CENSUS_DIR)/func_slow.txt
+
 .PHONY: clock-report vt-share virus-ratio xprop scan-shift back-checks
 clock-report: $(FLOW_BUILD)/6_final.odb
 	$(call clock_report,$(FLOW_BUILD)/6_final.v,$(FLOW_BUILD)/6_final.spef,$(SDC_FUNC),$(SDC_SHIFT),$(SDC_MBIST))
