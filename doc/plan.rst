@@ -607,3 +607,26 @@ The third pass lays out the netlist of the second freeze (64 tracker entries) in
      - 73 pins over the 320 ps slew limit at the clock gates' test enables in signoff-4 (run test-nets-1)
 
 The grid rule removes the stacks in front of about half of the 26 pin edges (1,675 on the fixed outline). Their rails stay connected through the rails' own M1 and M2 vias and the stacks further along, and a vectorless analysis of final-6 with and without them moved the worst drop by 1 mV (run route-markers-1).
+
+Power recovery (release 1.1)
+----------------------------
+
+Release 1.0 signs off but draws nearly the same standard-cell power on the sustained workload as on the virus, because both runs clock the same registers in the same cycles (runs power-breakdown-1 and virus-ratio-2). Release 1.1 cuts that shared clock power at its causes, on the RTL of the third freeze and a fourth layout pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - what calls for it
+   * - a clock gate on each SRAM's clock pin, enabled by its registered chip enable
+     - every macro clocked in every cycle while a bank is accessed in about 8% of them, and the SRAM views put almost all of their internal power on the clock pin (power-breakdown-1)
+   * - clock gates on the bank control registers, the intakes' pin and CRC registers and the sequencer's plane-page identity, and the tracker's lookup results moved onto their die group's gated clock
+     - the largest register groups clocked in every cycle while they hold (power-window-1, power-breakdown-1)
+   * - tree buffers of at most BUFx8 below the root, and each SRAM's own gate (ICGx2, SLVT) driving its clock pin in place of a BUFx12f
+     - 116 BUFx12f and 17 BUFx16f drew 2.6 mW in final-7's tree
+   * - each SRAM's gate placed beside its clock pin and hung on the tree 10 ps ahead of the registers that drive the SRAM's inputs
+     - 5,067 hold cells on the SRAM inputs, whose clock came 28.8 ps after their write-data registers (hold-census-1); gates left where placement put them stood up to 50 um from their SRAMs, with 177 ps of clock slew and 66 ps of skew at SS (run power-recovery-1)
+   * - hold repaired first on the global routes
+     - 1,967 hold cells between scan neighbours that the routed design did not need (hold-census-1)
+   * - a minimum input delay of 20 ps, the driving flop's clock-to-output
+     - 776 hold cells behind the input ports, timed as if the chip's flops switched with no delay (hold-census-1)

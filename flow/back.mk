@@ -44,10 +44,17 @@ export TEST_NET_SLEW_MARGIN ?= 20
 # Clock tree: times in ps, as the libraries have them. SLVT buffers: with LVT
 # the latest arrival at SS was 413 ps against the 380 ps insertion limit; SLVT
 # with a 20 ps skew target gave 336.5 ps in the clock-tree trials.
+# The two largest buffers drew 2.6 mW in final-5's tree (power-breakdown-1),
+# and only the root keeps one. Each SRAM's own clock gate drives its clock
+# pin: with the RVT gate of synthesis and a buffer behind it, the SRAMs came
+# out up to 64 ps after the registers' mean arrival.
 export CTS_ROOT_BUF ?= BUFx16f_ASAP7_75t_SL
-export CTS_BUF_LIST ?= BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+export CTS_BUF_LIST ?= BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
+export CLOCK_GATE_CELLS ?= ICG*
+export SRAM_CLOCK_GATE ?= ICGx2_ASAP7_75t_SL
 export SRAM_CLOCK_BUF ?= BUFx12f_ASAP7_75t_SL
-export SRAM_CLOCK_DELAY ?= 35
+export SRAM_CLOCK_DELAY ?= 30
+export SRAM_CLOCK_LEAD ?= 10
 export SRAM_CLOCK_TRIES ?= 12
 export CTS_MAX_SKEW ?= 20
 export CTS_MAX_SINK_SLEW ?= 55

@@ -55,18 +55,24 @@ proc clock_source {net} {
 # SRAM clock pins
 # The tree builder puts macros on a tree of their own, clocked far from the
 # registers. We take their clock pins off the net for the build, and hang them
-# on the register tree afterwards.
+# on the register tree afterwards. Each SRAM has a clock gate of its own, which
+# comes off the tree and goes back on it in the pin's place.
 set block [ord::get_db_block]
 set macro_clock_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "is_register_clock == 1"] {
     set iterm [$block findITerm [get_full_name $pin]]
-    lappend macro_clock_pins $iterm [lindex [clock_source [$iterm getNet]] 0]
-    $iterm disconnect
+    set hang $iterm
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match $::env(CLOCK_GATE_CELLS) [[[$driver getInst] getMaster] getName]]} {
+      set hang [[$driver getInst] findITerm CLK]
+    }
+    lappend macro_clock_pins $iterm $hang [lindex [clock_source [$hang getNet]] 0]
+    $hang disconnect
   }
 }
-puts "took [expr {[llength $macro_clock_pins] / 2}] SRAM clock pins off the tree"
+puts "took [expr {[llength $macro_clock_pins] / 3}] SRAM clock pins off the tree"
 
 # Root of the core clock
 # The clock enters at the north edge. The root buffer stands in the middle of
@@ -97,10 +103,11 @@ clock_tree_synthesis -buf_list $::env(CTS_BUF_LIST) -root_buf $::env(CTS_ROOT_BU
   -apply_ndr $::env(CTS_NDR)
 
 # SRAM clock pins back on the register tree
-# An SRAM clock pin loads as much as fifty flops, so each one gets a buffer of
-# its own beside it. The buffer hangs on the ungated clock net near the SRAM
-# whose arrival, with the buffer's delay on top, comes closest to the mean
-# arrival at the registers.
+# An SRAM clock pin loads as much as fifty flops. Its own clock gate, swapped
+# to a stronger SLVT cell, drives it alone; a pin without a gate gets a buffer
+# of its own beside it. The gate or buffer hangs on the ungated clock net near
+# the SRAM whose arrival, with its own delay on top, comes closest to the
+# SRAM's aim below.
 estimate_parasitics -placement
 
 proc arrival {net} {
@@ -108,15 +115,10 @@ proc arrival {net} {
   get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise
 }
 
-set candidates {}
-set arrivals {}
-foreach pin [all_registers -clock_pins] {
-  set iterm [$block findITerm [get_full_name $pin]]
-  if {[[[$iterm getInst] getMaster] isBlock]} continue
-  set net [$iterm getNet]
+# The leaf and every net above it up to the root may carry an SRAM.
+proc add_candidates {net} {
+  upvar candidates candidates
   lassign [clock_source $net] root gated inversions
-  dict lappend arrivals $root [get_property $pin arrival_max_rise]
-  # The leaf and every net above it up to the root may carry an SRAM.
   while {!$gated && $inversions % 2 == 0 && ![dict exists $candidates [$net getName]]} {
     set driver [[$net getFirstOutput] getInst]
     lassign [$driver getLocation] dx dy
@@ -127,21 +129,83 @@ foreach pin [all_registers -clock_pins] {
     if {[$net getFirstOutput] eq "NULL"} break
   }
 }
+
+set candidates {}
+set arrivals {}
+foreach pin [all_registers -clock_pins] {
+  set iterm [$block findITerm [get_full_name $pin]]
+  if {[[[$iterm getInst] getMaster] isBlock]} continue
+  lassign [clock_source [$iterm getNet]] root
+  dict lappend arrivals $root [get_property $pin arrival_max_rise]
+  add_candidates [$iterm getNet]
+}
+
+# The nets into the register groups' clock gates count too. They arrive
+# earlier than the leaves by the gated branch's delay, and beside the banks,
+# whose control registers are gated, they are the nearest ungated nets.
+foreach inst [$block getInsts] {
+  if {![string match $::env(CLOCK_GATE_CELLS) [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm CLK] getNet]
+  if {$net ne "NULL"} {
+    add_candidates $net
+  }
+}
+
 set target {}
 dict for {root times} $arrivals {
   dict set target $root [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 }
 
+# Clock pins of the registers that drive an SRAM's inputs, through buffers
+# and inverters
+proc input_registers {macro clock_pin} {
+  set pins {}
+  foreach iterm [$macro getITerms] {
+    if {$iterm eq $clock_pin || ![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set driver [[$iterm getNet] getFirstOutput]
+    while {$driver ne "NULL"} {
+      set inst [$driver getInst]
+      set clock [get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "is_register_clock == 1"]
+      if {[llength $clock]} {
+        lappend pins [lindex $clock 0]
+        break
+      }
+      set cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
+      if {$cell eq "" || !([get_property $cell is_buffer] || [get_property $cell is_inverter])} break
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal]} { set driver [[$input getNet] getFirstOutput] }
+      }
+    }
+  }
+  if {![llength $pins]} { error "no register drives [$macro getName]" }
+  return $pins
+}
+
+proc launch_arrival {macro clock_pin} {
+  set times [lmap pin [input_registers $macro $clock_pin] { get_property $pin arrival_max_rise }]
+  expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+}
+
+# Aim of each SRAM clock pin: SRAM_CLOCK_LEAD ahead of the mean arrival at the
+# registers that drive its inputs. The SRAMs' views ask for 50 ps of hold, and
+# with the SRAMs aimed at the mean of all registers, 28.8 ps after their
+# gated write-data registers, 5,067 hold cells stood on their inputs in
+# final-7 (run hold-census-1).
+set aims {}
+foreach {iterm hang root} $macro_clock_pins {
+  dict set aims $iterm [expr {[launch_arrival [$iterm getInst] $iterm] - $::env(SRAM_CLOCK_LEAD)}]
+}
+
 # Nets for an SRAM pin, best first: by the arrival each would give against
-# the mean, and a little for the way to it, so that far nets lose ties
-proc ranked_nets {root x y delay taken count} {
-  upvar candidates candidates target target units units
+# the aim, and a little for the way to it, so that far nets lose ties
+proc ranked_nets {root x y delay aim taken count} {
+  upvar candidates candidates units units
   set costs {}
   dict for {name candidate} $candidates {
     lassign $candidate candidate_root cx cy time
     if {$candidate_root ne $root || [dict exists $taken $name] && [dict get $taken $name] >= 2} continue
     set distance [expr {(abs($cx - $x) + abs($cy - $y)) / double($units)}]
-    lappend costs [list [expr {abs($time + $delay - [dict get $target $root]) + 0.2 * $distance}] $name]
+    lappend costs [list [expr {abs($time + $delay - $aim) + 0.2 * $distance}] $name]
   }
   if {![llength $costs]} { error "no ungated clock net of $root for an SRAM" }
   lmap entry [lrange [lsort -real -index 0 $costs] 0 [expr {$count - 1}]] { lindex $entry 1 }
@@ -149,35 +213,45 @@ proc ranked_nets {root x y delay taken count} {
 
 set taken {}
 set sram_buffers {}
-foreach {iterm root} $macro_clock_pins {
+foreach {iterm hang root} $macro_clock_pins {
   lassign [$iterm getAvgXY] found x y
-  set net [lindex [ranked_nets $root $x $y $::env(SRAM_CLOCK_DELAY) $taken 1] 0]
+  if {$hang ne $iterm} {
+    # Placed by its enable, a gate stood up to 50 um from its SRAM, and the
+    # wire behind it reached 177 ps of slew at SS and 66 ps of skew.
+    set gate [$hang getInst]
+    $gate swapMaster [[ord::get_db] findMaster $::env(SRAM_CLOCK_GATE)]
+    $gate setLocation $x $y
+  }
+  set net [lindex [ranked_nets $root $x $y $::env(SRAM_CLOCK_DELAY) [dict get $aims $iterm] $taken 1] 0]
   dict incr taken $net
-  $iterm connect [$block findNet $net]
-  set buffer [insert_buffer -buffer_cell $::env(SRAM_CLOCK_BUF) -load_pins [list [$iterm getName]] \
-    -location [list [expr {$x / $units}] [expr {$y / $units}]] \
-    -buffer_name sram_clkbuf -net_name sram_clk]
-  lappend sram_buffers $iterm $root [get_full_name $buffer]
+  $hang connect [$block findNet $net]
+  if {$hang eq $iterm} {
+    set buffer [insert_buffer -buffer_cell $::env(SRAM_CLOCK_BUF) -load_pins [list [$iterm getName]] \
+      -location [list [expr {$x / $units}] [expr {$y / $units}]] \
+      -buffer_name sram_clkbuf -net_name sram_clk]
+    set hang [$block findITerm [get_full_name $buffer]/A]
+  }
+  lappend sram_buffers $iterm $root $hang
 }
 detailed_placement
 estimate_parasitics -placement
 
-# The buffer's own delay now known, a few of the best nets are tried on each
-# SRAM, and the one that lands nearest the mean is kept.
-foreach {iterm root buffer} $sram_buffers {
-  set input [$block findITerm $buffer/A]
+# The gate's or buffer's own delay now known, a few of the best nets are
+# tried on each SRAM, and the one that lands nearest the aim is kept.
+foreach {iterm root input} $sram_buffers {
   set pin [get_pins [$iterm getName]]
   set net [$input getNet]
+  set aim [dict get $aims $iterm]
   set delay [expr {[get_property $pin arrival_max_rise] - [arrival $net]}]
   set best $net
-  set best_error [expr {abs([get_property $pin arrival_max_rise] - [dict get $target $root])}]
+  set best_error [expr {abs([get_property $pin arrival_max_rise] - $aim)}]
   dict incr taken [$net getName] -1
-  lassign [$iterm getAvgXY] found x y
-  foreach name [ranked_nets $root $x $y $delay $taken $::env(SRAM_CLOCK_TRIES)] {
+  lassign [$input getAvgXY] found x y
+  foreach name [ranked_nets $root $x $y $delay $aim $taken $::env(SRAM_CLOCK_TRIES)] {
     $input disconnect
     $input connect [$block findNet $name]
     estimate_parasitics -placement
-    set error [expr {abs([get_property $pin arrival_max_rise] - [dict get $target $root])}]
+    set error [expr {abs([get_property $pin arrival_max_rise] - $aim)}]
     if {$error < $best_error} {
       set best [$block findNet $name]
       set best_error $error
@@ -188,9 +262,10 @@ foreach {iterm root buffer} $sram_buffers {
   dict incr taken [$best getName]
 }
 estimate_parasitics -placement
-foreach {iterm root buffer} $sram_buffers {
-  puts [format "%s arrives at %.1f ps, registers of %s at %.1f on average" [$iterm getName] \
-    [get_property [get_pins [$iterm getName]] arrival_max_rise] $root [dict get $target $root]]
+foreach {iterm root input} $sram_buffers {
+  puts [format "%s arrives at %.1f ps, aimed at %.1f, registers of %s at %.1f on average" \
+    [$iterm getName] [get_property [get_pins [$iterm getName]] arrival_max_rise] \
+    [dict get $aims $iterm] $root [dict get $target $root]]
 }
 
 # Timing on the built tree
@@ -209,11 +284,9 @@ report_worst_slack -min
 
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 
-# The delay cells serve hold repair alone. Freed for the other repairs, they
-# took the place of buffers on nets that no mode times (final-5).
-unset_dont_use $::env(HOLD_CELLS)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-set_dont_use $::env(HOLD_CELLS)
+# Hold is repaired first on the global routes. Repaired here on the placement's
+# estimates, 1,967 of final-7's 2,203 hold cells between scan neighbours were
+# not needed on the routed design (run hold-census-1).
 
 repair_test_nets $::env(TEST_NET_SLEW_MARGIN)
 detailed_placement

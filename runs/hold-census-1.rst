@@ -45,7 +45,7 @@ Input ports (776 cells, 698 of them behind hw_data and rb_data). The constraints
 Fixes taken into the next layout
 --------------------------------
 
-- Each SRAM's clock is aimed 10 ps ahead of the mean arrival at the registers that drive its inputs (flow/cts.tcl, SRAM_CLOCK_LEAD), in place of the mean of all registers.
+- Each SRAM's clock is aimed 10 ps ahead of the mean arrival at the registers that drive its inputs (flow/cts.tcl, SRAM_CLOCK_LEAD), in place of the mean of all registers. Its new clock gate (third RTL freeze) stands beside its clock pin.
 - Hold is repaired first on the global routes, not on the placement's estimates at the clock-tree stage.
 - The earliest input change is the driving flop's clock-to-output, 20 ps (the kit's fastest flop gives 24.8 ps at FF), stated in the integration notes.
 
