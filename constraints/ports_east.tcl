@@ -11,6 +11,6 @@ if {$sdc_mode eq "shift"} {
 }
 
 set_input_delay {*}[at_mean_arrival clk] -max $east_max $east_in
-set_input_delay {*}[at_mean_arrival clk] -min $input_hold_min $east_in
+set_input_delay {*}[at_mean_arrival clk] -min 0 $east_in
 set_output_delay {*}[at_mean_arrival clk] -max $east_max $east_out
 set_output_delay {*}[at_mean_arrival clk] -min 0 $east_out

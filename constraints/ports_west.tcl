@@ -11,6 +11,6 @@ if {$sdc_mode eq "shift"} {
 }
 
 set_input_delay {*}[at_mean_arrival clk] -max $west_max $west_in
-set_input_delay {*}[at_mean_arrival clk] -min $input_hold_min $west_in
+set_input_delay {*}[at_mean_arrival clk] -min 0 $west_in
 set_output_delay {*}[at_mean_arrival clk] -max $west_max $west_out
 set_output_delay {*}[at_mean_arrival clk] -min 0 $west_out

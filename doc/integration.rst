@@ -328,9 +328,9 @@ The block was signed off with these budgets (the constraints' port files, and th
      - 10 ns
      - 
 
-Every minimum output delay is 0, and every minimum input delay is 20 ps, the clock-to-output of the flop that drives the input (the kit's fastest flop gives 24.8 ps at the fast corner). At each edge the chip must therefore meet the following, with its registers clocked at the block's mean arrival:
+Every minimum delay is 0. At each edge the chip must therefore meet the following, with its registers clocked at the block's mean arrival:
 
-- An input must arrive at the pin no later than the outside budget after that clock edge (320 ps on the west edge, 390 ps on the east edge), and must not change earlier than 20 ps after the edge, which a flop clocked at the mean arrival and wired straight to the pin gives at every corner.
+- An input must arrive at the pin no later than the outside budget after that clock edge (320 ps on the west edge, 390 ps on the east edge), and not before the edge itself, which the chip's hold must cover.
 - An output leaves the block within the period less the budget. The chip's path from the pin to its register, setup included, may take at most the budget (320 or 390 ps), and must on its own meet the hold of the chip's register.
 - The inner share is about 320 ps a west port and 250 ps an east port (the design plan, Port budgets), which is why every port has a register within a few cells of its pin.
 
