@@ -628,5 +628,3 @@ Release 1.0 signs off but draws nearly the same standard-cell power on the susta
      - 5,067 hold cells on the SRAM inputs, whose clock came 28.8 ps after their write-data registers (hold-census-1); gates left where placement put them stood up to 50 um from their SRAMs, with 177 ps of clock slew and 66 ps of skew at SS (run power-recovery-1)
    * - hold repaired first on the global routes
      - 1,967 hold cells between scan neighbours that the routed design did not need (hold-census-1)
-   * - a minimum input delay of 20 ps, the driving flop's clock-to-output
-     - 776 hold cells behind the input ports, timed as if the chip's flops switched with no delay (hold-census-1)

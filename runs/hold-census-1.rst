@@ -47,9 +47,7 @@ Fixes taken into the next layout
 
 - Each SRAM's clock is aimed 10 ps ahead of the mean arrival at the registers that drive its inputs (flow/cts.tcl, SRAM_CLOCK_LEAD), in place of the mean of all registers. Its new clock gate (third RTL freeze) stands beside its clock pin.
 - Hold is repaired first on the global routes, not on the placement's estimates at the clock-tree stage.
-- The earliest input change is the driving flop's clock-to-output, 20 ps (the kit's fastest flop gives 24.8 ps at FF), stated in the integration notes.
-
-Not changed: the chains are still stitched by location. Stitching them by clock branch needs the tree before the chains, which the flow builds the other way round.
+Not changed: the chains are still stitched by location. Stitching them by clock branch needs the tree before the chains, which the flow builds the other way round. The minimum input delay stays 0: with 20 ps, the driving flop's clock-to-output, sign-off's constraint check failed (it wants every minimum input delay at most 0, CI run ci-route-4), so the cells behind the input ports stay.
 
 Not checked
 -----------
