@@ -432,4 +432,6 @@ The router left no marker on final-7, and no pin of the test nets is over the 32
 
 - The power virus draws only 1.21 times the sustained workload's standard-cell power, where the specification asks for at least 1.3 (``scripts/virus_ratio.py`` on signoff-6 and signoff-6w: 29.98 against 24.78 mW). On final-5 it was 1.15 (virus-ratio-1). Release 1.0's own checks measured the same ratio again (release-1.0). Sign-off passes with its release bars, which do not count this requirement, so release 1.0 is not signed off against its specification.
 
+Release 1.1 (design at commit 448083c, layout final-9) changes what a chip sees in two ways, and its views and notes will follow its release run. Every SRAM's clock passes a clock gate that opens only in the cycles in which the SRAM is accessed, so the block's total power under the virus falls from 171.7 to 76.7 mW (over the virus's window, runs power-window-1 and power-recovery-1), most of it the SRAMs' clock power. The clock tree is built of smaller buffers around 191 gates, with 329.2 ps of insertion and 51.7 ps of skew at the slow corner, against 317.5 and 29.6 ps in final-7 (own clock report on final-9). The ports, their budgets and their behaviour are unchanged.
+
 Beyond this miss, the SRAMs are the kit's abstract macros: the GDS has no layout for them, their timing is a typical view used at every corner, and the drop figures rest on their models, so all of these are estimates.

@@ -1,4 +1,11 @@
 run,commit,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC,cell area um2,cells,note
+ci-route-5,448083c,make ci from a fresh clone with an empty HOME: layout through 6_final (lanes side by side; beside signoff-9),+7.9,0,+7.8,758 tracks at global route,0 router markers,47821 (design area),83616,final-9 byte for byte (DEF MD5 97a7d69a); every CI step passes; 55.4 min beside a whole sign-off
+final-9,448083c,6_final and GDS (project build; third freeze 3c6627b),+7.9,0,+7.8,758 tracks at global route,0 router markers,47821 (design area),83616,release 1.1's layout: 191 clock gates; 7046 hold cells; SRAM gates beside their pins; tree buffers up to BUFx8
+ci-route-4,83ea0e0,make ci from a fresh clone with an empty HOME,,,,,,,,failed: the early sign-off's sdc check on the placed design (minimum input delay 20 ps where at most 0 is allowed); function bench16 bist_pause place and route passed
+final-8,83ea0e0,6_final and GDS (project build; third freeze 3c6627b),+12.0,0,+6.6,1132 tracks at global route,0 router markers,47829 (design area),83925,minimum input delay 20 ps (taken back); 7519 hold cells; clock 328.1 ps insertion and 52.0 ps skew at SS (own report); workload standard cells 20.40 mW
+gates-1,3c6627b,6_final (project build; SRAM gates where placement put them),+22.8,0,+2.9,884 tracks at global route,0 router markers,47911 (design area),83815,clock skew 66.3 ps at SS over the 60 ps limit and 176.7 ps of slew behind an SRAM gate 50 um from its SRAM (own report); standard cells 26.65 mW (virus) 20.69 mW (workload); 7439 hold cells
+hold-census-1,cdf0c39,hold cells of final-7 by endpoint mode corner and clock branch (analysis),,,,,,,,8157 cells: 5067 on SRAM inputs; 2267 on scan inputs (1967 of 2203 not needed on the routed design); 776 behind input ports
+power-window-1,d73bf25,power and drop of final-7 over the steady windows (baseline of release 1.1),,,,,,,,standard cells 30.21 mW (virus) against 24.98 mW (workload); ratio 1.21; virus total 171.74 mW; drop 1.53%
 signoff-7,ddd4822,signoff run on final-7 against the new die-area goal (79551 um2),+19.2,,+6.6,,routing: no marker; drc passes in the judged rules,13186,84558,SIGNOFF PASS at pag (30 passed); goals 3 of 3 (die 79551 um2); record 25 of 25; control mutants 90% (mutant 102 proved equivalent)
 ci-route-3,ddd4822,make ci from a fresh clone with an empty HOME: layout through 6_final (lanes side by side; beside signoff-7),+19.5,0,+6.7,653 tracks at global route (all with free tracks),0 router markers,47952 (design area),84558,final-7 byte for byte; every CI step passes; 53.6 min beside a whole sign-off
 ci-route-2,df2a3a6,make ci from a fresh clone with an empty HOME: layout through 6_final (lanes side by side),+19.5,0,+6.7,653 tracks at global route (all with free tracks),0 router markers,47952 (design area),84558,final-7 byte for byte; routed gates pass; early sign-off on the routed DEF and the routed proof pass; 48.8 min
