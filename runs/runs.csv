@@ -1,4 +1,6 @@
 run,commit,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC,cell area um2,cells,note
+power-recovery-1,448083c,power of signoff-9 and signoff-9w on final-9 over the steady windows (fourth attempt),,,,,,,,standard cells 26.27 mW (virus) against 20.40 mW (workload); ratio 1.29 (at least 1.3); workload 18.3% below release 1.0's 24.98 mW; virus total 76.7 against 171.7 mW
+signoff-9,448083c,signoff run on final-9 (-j 12; beside ci-route-5),+15.9,,+7.3,,routing 6 of 6; drc 3 of 3,13055,83616,SIGNOFF FAIL on the record alone (power_mw 76.7 against 171.5 recorded for release 1.0); 28 passed; latency 292.6 ps skew 36.6 ps; drop 0.87% (virus) 0.84% (workload); control mutants 80%
 ci-route-5,448083c,make ci from a fresh clone with an empty HOME: layout through 6_final (lanes side by side; beside signoff-9),+7.9,0,+7.8,758 tracks at global route,0 router markers,47821 (design area),83616,final-9 byte for byte (DEF MD5 97a7d69a); every CI step passes; 55.4 min beside a whole sign-off
 final-9,448083c,6_final and GDS (project build; third freeze 3c6627b),+7.9,0,+7.8,758 tracks at global route,0 router markers,47821 (design area),83616,release 1.1's layout: 191 clock gates; 7046 hold cells; SRAM gates beside their pins; tree buffers up to BUFx8
 ci-route-4,83ea0e0,make ci from a fresh clone with an empty HOME,,,,,,,,failed: the early sign-off's sdc check on the placed design (minimum input delay 20 ps where at most 0 is allowed); function bench16 bist_pause place and route passed
