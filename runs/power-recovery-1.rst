@@ -239,4 +239,4 @@ The ratio rose from 1.21 to 1.29, and still misses 1.3. The gates took 3.94 mW o
 Not checked
 -----------
 
-The release run of release 1.1 (a clean checkout, make signoff with --record, make views and the release sign-off) was not run. signoff-9 ran in a separate checkout of commit 448083c whose build folder held final-9, so its lock check had no locked files beside it and reads N/A; ``signoff lock`` in the project passed at the same commit. The power and drop figures rest on the kit's abstract SRAM views and are estimates. The windows' workload times come from a trace run of the RTL and were not taken again on the netlist.
+The release run of release 1.1 (a clean checkout, make signoff with --record, make views and the release sign-off) was not part of this run; it ran in a later session (runs/release-1.1.rst). signoff-9 ran in a separate checkout of commit 448083c whose build folder held final-9, so its lock check had no locked files beside it and reads N/A; ``signoff lock`` in the project passed at the same commit. The power and drop figures rest on the kit's abstract SRAM views and are estimates. The windows' workload times come from a trace run of the RTL and were not taken again on the netlist.

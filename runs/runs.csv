@@ -1,4 +1,8 @@
 run,commit,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC,cell area um2,cells,note
+release-1.1,d1059e3,signoff run --release from a clean checkout beside the locked files (layout built by release-1.1s's make signoff; final-9 byte for byte),+15.9,,+7.3,,routing 6 of 6; drc 3 of 3,13055,83616,SIGNOFF PASS at pag with the release bars (30 passed; lock 3 of 3; record 25 of 25); every other item as release-1.1s; the own virus-ratio check fails (1.29); not signed off
+release-1.1w,dd31b6e,make signoff from the same clean checkout (workload step; power and ir),,,,,,,,70.6 mW (20.40 of it standard cells over the workload's window); drop 0.84% (5.9 mV; limit 2.4); pass; every item as signoff-9w
+release-1.1s,dd31b6e,make signoff --record from a clean checkout with an empty build folder (layout and virus step; -j 14),+15.9,,+7.3,,routing 6 of 6; drc 3 of 3,13055,83616,SIGNOFF PASS at pag (28 passed; lock not applicable in that checkout; runs/signoff.csv written); every item as signoff-9; own checks pass but the virus ratio (1.29)
+release-1.0-rebuild,bc2b310,make flow from a fresh clone of release 1.0 with an empty build folder (beside release-1.1s),+19.5,0,+6.7,624 tracks at global route,0 router markers,47952 (design area),84558,final-7 byte for byte (DEF MD5 05c9cb56); 39.5 min
 power-recovery-1,448083c,power of signoff-9 and signoff-9w on final-9 over the steady windows (fourth attempt),,,,,,,,standard cells 26.27 mW (virus) against 20.40 mW (workload); ratio 1.29 (at least 1.3); workload 18.3% below release 1.0's 24.98 mW; virus total 76.7 against 171.7 mW
 signoff-9,448083c,signoff run on final-9 (-j 12; beside ci-route-5),+15.9,,+7.3,,routing 6 of 6; drc 3 of 3,13055,83616,SIGNOFF FAIL on the record alone (power_mw 76.7 against 171.5 recorded for release 1.0); 28 passed; latency 292.6 ps skew 36.6 ps; drop 0.87% (virus) 0.84% (workload); control mutants 80%
 ci-route-5,448083c,make ci from a fresh clone with an empty HOME: layout through 6_final (lanes side by side; beside signoff-9),+7.9,0,+7.8,758 tracks at global route,0 router markers,47821 (design area),83616,final-9 byte for byte (DEF MD5 97a7d69a); every CI step passes; 55.4 min beside a whole sign-off
