@@ -98,4 +98,4 @@ What failed or was not run
 - Lower than release 1.0: the control-mutant score, 80% against 85% (limit 70%). The new survivor, mutant 97, is the reset value of a tracker group's completion flag, which no port can see.
 - Not applicable in sign-off: frozen (nothing frozen), antenna (the kit has no antenna rules), levels (no hardened block inside), faults (no project fault listed); in step 1 also the lock (no locked files beside that checkout) and the record (written, not compared).
 - Not as asked: make views and the release sign-off ran beside make signoff rather than after it, and the release sign-off in a second checkout (above). Both read only the finished layout, which make signoff did not change after 08:09.
-- CI was not part of the release run. The commits after 448083c change only records, the README and the picture, and CI passed on dd31b6e at its landing.
+- CI was not part of the release run. It passed from a fresh clone of the release commit d1059e3 with an empty HOME, beside the release sign-off (run ci-route-6, 10:55 to 11:46, runs/excerpts/ci-route-6.txt), and its layout was final-9 byte for byte.

@@ -1,4 +1,5 @@
 run,commit,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC,cell area um2,cells,note
+ci-route-6,d1059e3,make ci from a fresh clone with an empty HOME: layout through 6_final (lanes side by side; beside release-1.1),+7.9,0,+7.8,758 tracks at global route,0 router markers,47821 (design area),83616,final-9 byte for byte (DEF MD5 97a7d69a); every CI step passes; 50.7 min beside a whole sign-off
 release-1.1,d1059e3,signoff run --release from a clean checkout beside the locked files (layout built by release-1.1s's make signoff; final-9 byte for byte),+15.9,,+7.3,,routing 6 of 6; drc 3 of 3,13055,83616,SIGNOFF PASS at pag with the release bars (30 passed; lock 3 of 3; record 25 of 25); every other item as release-1.1s; the own virus-ratio check fails (1.29); not signed off
 release-1.1w,dd31b6e,make signoff from the same clean checkout (workload step; power and ir),,,,,,,,70.6 mW (20.40 of it standard cells over the workload's window); drop 0.84% (5.9 mV; limit 2.4); pass; every item as signoff-9w
 release-1.1s,dd31b6e,make signoff --record from a clean checkout with an empty build folder (layout and virus step; -j 14),+15.9,,+7.3,,routing 6 of 6; drc 3 of 3,13055,83616,SIGNOFF PASS at pag (28 passed; lock not applicable in that checkout; runs/signoff.csv written); every item as signoff-9; own checks pass but the virus ratio (1.29)
