@@ -95,7 +95,7 @@ What failed or was not run
 --------------------------
 
 - Failed: the virus-to-workload ratio, 1.29 against at least 1.3, after four attempts (runs virus-ratio-2 and power-recovery-1, signoff/pending). The block is therefore not signed off against its specification.
-- Lower than release 1.0: the control-mutant score, 80% against 85% (limit 70%). The new survivor, mutant 97, is the reset value of a tracker group's completion flag, which no port can see.
+- Lower than release 1.0: the control-mutant score, 80% against 85% (limit 70%). The new survivor, mutant 97, is the reset value of a tracker group's completion flag; by reasoning, not by a proof, no port sees it (README, Closed and open).
 - Not applicable in sign-off: frozen (nothing frozen), antenna (the kit has no antenna rules), levels (no hardened block inside), faults (no project fault listed); in step 1 also the lock (no locked files beside that checkout) and the record (written, not compared).
 - Not as asked: make views and the release sign-off ran beside make signoff rather than after it, and the release sign-off in a second checkout (above). Both read only the finished layout, which make signoff did not change after 08:09.
 - CI was not part of the release run. It passed from a fresh clone of the release commit d1059e3 with an empty HOME, beside the release sign-off (run ci-route-6, 10:55 to 11:46, runs/excerpts/ci-route-6.txt), and its layout was final-9 byte for byte.
