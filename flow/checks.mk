@@ -152,3 +152,24 @@ test-bist-pause:
 	grep -e '^RUN' $$log; grep -m 5 -e '^ERROR' $$log; tail -n 1 $$log; \
 	if [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then echo "test-bist-pause: pass"; \
 	else echo "test-bist-pause: FAIL, see $$log"; exit 1; fi
+
+# Status reports from the sequencer and both intakes, in the order they arose:
+# completions a few cycles apart on three channels, completions held behind a
+# full queue, an intake's report held for room, a completion within four
+# cycles of an intake's failing trailer or first header, and two failing
+# trailers at most a cycle apart. STATUS_ORDER_RTL can point at another copy
+# of the RTL.
+STATUS_ORDER_DIR ?= $(FLOW_BUILD)/status_order
+STATUS_ORDER_RTL ?= rtl
+STATUS_ORDER_MODELS = $(BIST_PAUSE_MODELS)
+
+.PHONY: test-status-order
+test-status-order:
+	@mkdir -p $(STATUS_ORDER_DIR)
+	@for file in $$(cat rtl/files.f); do echo $(STATUS_ORDER_RTL)/$${file#rtl/}; done > $(STATUS_ORDER_DIR)/files.f
+	@for file in $(STATUS_ORDER_MODELS) tests/status_order_tb.sv; do echo $$file; done >> $(STATUS_ORDER_DIR)/files.f
+	@log=$(STATUS_ORDER_DIR)/status_order.log; \
+	$(SIM_RUN) $(STATUS_ORDER_DIR)/files.f status_order_tb > $$log 2>&1; \
+	grep -e '^RUN' $$log; grep -m 5 -e '^ERROR' $$log; tail -n 1 $$log; \
+	if [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then echo "test-status-order: pass"; \
+	else echo "test-status-order: FAIL, see $$log"; exit 1; fi

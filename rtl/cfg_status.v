@@ -1,8 +1,9 @@
 // Configuration and status. A configuration packet from the host intake holds both intakes at
 // their next first header until both are between plane-pages and the status queue has room; it
 // is then refused, answered busy or applied, and the answer queued in the same cycle. Reports
-// enter an eight-entry queue, the sequencer's first, then the host's, then the read-back's
-// within a cycle, and a source whose report finds no room holds it.
+// enter an eight-entry queue in the order they arose, the sequencer's first, then the host's,
+// then the read-back's within a cycle. A source whose report finds no room holds it, and the
+// report keeps its place.
 `default_nettype none
 
 module cfg_status (
@@ -27,14 +28,17 @@ module cfg_status (
   input  wire        seq_owner,
   input  wire [26:0] seq_ident,
   input  wire [31:0] seq_tag,
+  input  wire [2:0]  seq_arise,
   output wire        seq_ack,
   input  wire        host_valid,
   input  wire [3:0]  host_code,
   input  wire [26:0] host_ident,
+  input  wire        host_early,
   output wire        host_ack,
   input  wire        rb_valid,
   input  wire [3:0]  rb_code,
   input  wire [26:0] rb_ident,
+  input  wire        rb_early,
   output wire        rb_ack,
   // status stream
   output wire        st_valid,
@@ -75,16 +79,57 @@ module cfg_status (
   reg         out_turn;
   reg         fill_turn;
 
-  // admission in priority order
-  wire       seq_in = seq_valid & (room != 4'd0);
-  wire [3:0] room_host = room - {3'd0, seq_in};
+  // Report order. A report's place is the cycle it arose in: for a unit completion the
+  // channel's last beat, which the sequencer counts in seq_arise two cycles later, and for an
+  // intake report the failing beat, two cycles before the report is offered, or three for an
+  // early one (a first header's fault). The sequencer hands over its completions in the order
+  // they arose, and each intake offers one report at a time. seq_wait counts the completions
+  // that have arisen and are not yet queued. An intake report records how many of them arose
+  // before it or in its cycle and goes in only once they have. Of two intake reports the older
+  // goes first, the host's where both arose in one cycle.
+  reg [3:0] seq_wait;
+  reg       host_seen;
+  reg [3:0] host_after;
+  reg       rb_seen;
+  reg       rb_fresh;
+  reg [3:0] rb_after;
+  reg       host_first;
+
+  wire [3:0] seq_before_host = seq_wait + (host_early ? 4'd0 : {1'd0, seq_arise});
+  wire [3:0] seq_before_rb = seq_wait + (rb_early ? 4'd0 : {1'd0, seq_arise});
+  wire       host_clear = host_seen ? (host_after == 4'd0) : (seq_before_host == 4'd0);
+  wire       rb_clear = rb_seen ? (rb_after == 4'd0) : (seq_before_rb == 4'd0);
+  wire       seq_none = (seq_wait == 4'd0) & (seq_arise == 3'd0);
+
+  // A new host report is older than a waiting read-back one only when it is early and that
+  // one was offered a cycle ago and is not, since both then arose in one cycle. A new
+  // read-back report is never older than a waiting host one.
+  reg host_older;
+
+  always @* begin
+    case ({host_seen, rb_seen})
+      2'b11: host_older = host_first;
+      2'b01: host_older = host_early & rb_fresh;
+      2'b10: host_older = 1'b1;
+      default: host_older = ~rb_early | host_early;
+    endcase
+  end
+
+  wire       host_ok = host_valid & host_clear;
+  wire       rb_ok = rb_valid & rb_clear;
+
+  // admission, oldest first: intake reports clear of the sequencer, then the sequencer
+  wire [3:0] ahead_host = {3'd0, rb_ok & ~host_older};
+  wire [3:0] ahead_rb = {3'd0, host_ok & host_older};
+  wire [3:0] ahead_seq = {3'd0, host_ok} + {3'd0, rb_ok};
+  wire       host_in = host_ok & (room > ahead_host);
+  wire       rb_in = rb_ok & (room > ahead_rb);
+  wire       seq_in = seq_valid & (room > ahead_seq);
   // An apply also waits for the sequencer, so that a last unit-complete report goes out first.
-  wire       settled = host_idle & rb_idle & (seq_idle | (answer != CODE_APPLIED));
-  wire       answer_in = cfg_hold & settled & (room_host != 4'd0);
-  wire       host_in = host_valid & (room_host != 4'd0);
+  // Any answer waits for the completions that arose before it.
+  wire       settled = host_idle & rb_idle & (seq_idle | (answer != CODE_APPLIED)) & seq_none;
+  wire       answer_in = cfg_hold & settled & (room != 4'd0);
   wire       host_push = host_in | answer_in;
-  wire [3:0] room_rb = room_host - {3'd0, host_push};
-  wire       rb_in = rb_valid & (room_rb != 4'd0);
 
   wire [63:0] seq_word = {CODE_COMPLETE, seq_owner, seq_ident, seq_tag};
   wire [63:0] host_word = answer_in ? {answer, 28'd0, request} : {host_code, 1'b0, host_ident, 32'd0};
@@ -95,9 +140,10 @@ module cfg_status (
   // Store places of the reports taken now, one-hot for each source, worked out a cycle ahead
   // of the write so that the store's selects come straight from registers.
   wire [3:0] pushes = {3'd0, entry_valid[0]} + {3'd0, entry_valid[1]} + {3'd0, entry_valid[2]};
-  wire [2:0] seq_pos = wr_ptr + pushes[2:0];
-  wire [2:0] host_pos = seq_pos + {2'd0, seq_in};
-  wire [2:0] rb_pos = host_pos + {2'd0, host_push};
+  wire [2:0] first_pos = wr_ptr + pushes[2:0];
+  wire [2:0] host_pos = first_pos + {2'd0, rb_in & ~host_older};
+  wire [2:0] rb_pos = first_pos + {2'd0, host_in & host_older};
+  wire [2:0] seq_pos = first_pos + {2'd0, host_push} + {2'd0, rb_in};
   wire [23:0] slot_next = {{8{rb_in}} & (8'd1 << rb_pos), {8{host_push}} & (8'd1 << host_pos), {8{seq_in}} & (8'd1 << seq_pos)};
 
   // port side
@@ -128,6 +174,27 @@ module cfg_status (
   always @(posedge clk) begin
     if (~cfg_hold)
       request <= cfg_value;
+  end
+
+  // report order
+  always @(posedge clk) begin
+    if (rst) begin
+      seq_wait <= 4'd0;
+      host_seen <= 1'b0;
+      host_after <= 4'd0;
+      rb_seen <= 1'b0;
+      rb_fresh <= 1'b0;
+      rb_after <= 4'd0;
+      host_first <= 1'b0;
+    end else begin
+      seq_wait <= seq_wait + {1'd0, seq_arise} - {3'd0, seq_in};
+      host_seen <= host_valid & ~host_in;
+      host_after <= (host_seen ? host_after : seq_before_host) - {3'd0, seq_in};
+      rb_seen <= rb_valid & ~rb_in;
+      rb_fresh <= rb_valid & ~rb_in & ~rb_seen & ~rb_early;
+      rb_after <= (rb_seen ? rb_after : seq_before_rb) - {3'd0, seq_in};
+      host_first <= host_older;
+    end
   end
 
   // queue pointers, counts and output registers

@@ -75,6 +75,7 @@ module intake #(
   output wire         rep_valid,
   output wire [3:0]   rep_code,
   output wire [26:0]  rep_ident,
+  output wire         rep_early,      // found at a first header's check, a cycle after its beat
   input  wire         rep_ack,
   output wire         idle
 );
@@ -118,6 +119,7 @@ module intake #(
   reg [3:0]   report_code;
   reg [1:0]   report_sector;
   reg         report_blank;
+  reg         report_early;
 
   // A first header may start its plane-page. Its fields are captured on every cycle between
   // plane-pages unless a report still needs them, which keeps the holds off the enables.
@@ -509,8 +511,17 @@ module intake #(
   assign cfg_valid = (state == CONFIG) & pin_valid & ~pin_header & pin_last & crc_good;
   assign cfg_value = head[31:0];
 
+  // A first header's faults are found in CHECK, a cycle later after its beat than the other
+  // faults, so the status queue orders such a report a cycle earlier. A new report is only
+  // raised while none is pending.
+  always @(posedge clk) begin
+    if (~report)
+      report_early <= state == CHECK;
+  end
+
   // report
   assign rep_valid = report;
+  assign rep_early = report_early;
   assign rep_code = report_code;
   assign rep_ident = report_blank ? {9'd0, report_sector, 16'd0}
                                   : {head_die, head_plane, head_page, head_mode, report_sector, head_wl};

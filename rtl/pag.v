@@ -168,6 +168,7 @@ module pag #(
   wire [1:0]   rep_valid;
   wire [7:0]   rep_code;
   wire [53:0]  rep_ident;
+  wire [1:0]   rep_early;
   wire [1:0]   rep_ack;
   wire [1:0]   intake_idle;
 
@@ -231,6 +232,7 @@ module pag #(
     .rep_valid    (rep_valid[0]),
     .rep_code     (rep_code[3:0]),
     .rep_ident    (rep_ident[26:0]),
+    .rep_early    (rep_early[0]),
     .rep_ack      (rep_ack[0]),
     .idle         (intake_idle[0])
   );
@@ -301,6 +303,7 @@ module pag #(
     .rep_valid    (rep_valid[1]),
     .rep_code     (rep_code[7:4]),
     .rep_ident    (rep_ident[53:27]),
+    .rep_early    (rep_early[1]),
     .rep_ack      (rep_ack[1]),
     .idle         (intake_idle[1])
   );
@@ -414,6 +417,7 @@ module pag #(
   wire [26:0] seq_rep_ident;
   wire [31:0] seq_rep_tag;
   wire        seq_rep_ack;
+  wire [2:0]  seq_rep_arise;
   wire        seq_idle;
 
   prog_seq u_seq (
@@ -463,6 +467,7 @@ module pag #(
     .rep_ident   (seq_rep_ident),
     .rep_tag     (seq_rep_tag),
     .rep_ack     (seq_rep_ack),
+    .rep_arise   (seq_rep_arise),
     .idle        (seq_idle)
   );
 
@@ -489,14 +494,17 @@ module pag #(
     .seq_owner    (seq_rep_owner),
     .seq_ident    (seq_rep_ident),
     .seq_tag      (seq_rep_tag),
+    .seq_arise    (seq_rep_arise),
     .seq_ack      (seq_rep_ack),
     .host_valid   (rep_valid[0]),
     .host_code    (rep_code[3:0]),
     .host_ident   (rep_ident[26:0]),
+    .host_early   (rep_early[0]),
     .host_ack     (rep_ack[0]),
     .rb_valid     (rep_valid[1]),
     .rb_code      (rep_code[7:4]),
     .rb_ident     (rep_ident[53:27]),
+    .rb_early     (rep_early[1]),
     .rb_ack       (rep_ack[1]),
     .st_valid     (st_valid),
     .st_ready     (st_ready),

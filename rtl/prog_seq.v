@@ -3,8 +3,9 @@
 // bank 4*slot+sector and address 0 to 255, with at most four words in flight or waiting in the
 // channel port. The identity goes to the port when a plane-page starts. When the port reports a
 // plane-page gone, its slot is released and its completion goes to the tracker, one at a time
-// over all channels. For the last plane-page of a unit the descriptor is read and the
-// unit-complete report queued first, so the entry stays held while the status queue is full.
+// over all channels in the order the plane-pages left. For the last plane-page of a unit the
+// descriptor is read and the unit-complete report queued first, so the entry stays held while
+// the status queue is full.
 `default_nettype none
 
 module prog_seq (
@@ -63,11 +64,12 @@ module prog_seq (
   output wire [26:0]  rep_ident,
   output wire [31:0]  rep_tag,
   input  wire         rep_ack,
+  output reg  [2:0]   rep_arise,    // unit completions that arose a cycle ago
   output wire         idle
 );
 
-  // Completions go to the tracker one at a time, taken from the channels in turn. The head of a
-  // channel's completion queue leaves when it is sent.
+  // Completions go to the tracker one at a time, in the order their plane-pages left the
+  // channels. The head of a channel's completion queue leaves when it is sent.
   localparam [2:0] CP_IDLE   = 3'd0;
   localparam [2:0] CP_READ   = 3'd1;
   localparam [2:0] CP_DATA   = 3'd2;
@@ -76,7 +78,6 @@ module prog_seq (
   localparam [2:0] CP_REPORT = 3'd5;
 
   reg [2:0]  cp_state;
-  reg [1:0]  turn;
   reg [6:0]  cp_entry;
   reg [3:0]  cp_index;
   reg [3:0]  cp_die;
@@ -103,10 +104,10 @@ module prog_seq (
   endgenerate
 
   // completions waiting in each channel, head only
-  wire [3:0]  cq_head;
   wire [27:0] cq_head_entry;
   wire [15:0] cq_head_index;
   wire [3:0]  cq_head_last;
+  wire [3:0]  drained_last;
   wire [3:0]  cq_head_owner;
   wire [7:0]  cq_head_die;
   wire [23:0] chan_release;
@@ -318,7 +319,8 @@ module prog_seq (
 
       assign chan_release[6*c +: 6] = page_done[c] ? (6'd1 << q_data[40:38]) : 6'd0;
 
-      assign cq_head[c] = cq_valid[0];
+      assign drained_last[c] = page_done[c] & q_data[26];
+
       assign cq_head_entry[7*c +: 7] = cq_data[14:8];
       assign cq_head_index[4*c +: 4] = cq_data[7:4];
       assign cq_head_last[c] = cq_data[3];
@@ -338,35 +340,55 @@ module prog_seq (
       release_mask <= chan_release[5:0] | chan_release[11:6] | chan_release[17:12] | chan_release[23:18];
   end
 
-  // next channel in turn with a completion
-  reg       found;
-  reg [1:0] chosen;
-  reg [1:0] probe;
-  integer   k;
+  // Order of the waiting completions: the channel of each, oldest first, and of those that
+  // leave in one cycle the lowest channel first. There are at most eight, two a channel.
+  reg  [15:0] order;
+  reg  [3:0]  order_count;
+  wire        found = order_count != 4'd0;
+  wire [1:0]  chosen = order[1:0];
+  wire        take = (cp_state == CP_IDLE) & found;
+
+  reg [15:0] order_next;
+  reg [3:0]  order_fill;
+  integer    k;
 
   always @* begin
-    found = 1'b0;
-    chosen = 2'd0;
+    order_next = take ? {2'b00, order[15:2]} : order;
+    order_fill = order_count - {3'd0, take};
     for (k = 0; k < 4; k = k + 1) begin
-      probe = turn + k[1:0];
-      if (~found & cq_head[probe]) begin
-        found = 1'b1;
-        chosen = probe;
+      if (page_done[k]) begin
+        order_next[2*order_fill[2:0] +: 2] = k[1:0];
+        order_fill = order_fill + 4'd1;
       end
     end
   end
 
   always @(posedge clk) begin
     if (rst) begin
+      order <= 16'd0;
+      order_count <= 4'd0;
+    end else begin
+      order <= order_next;
+      order_count <= order_fill;
+    end
+  end
+
+  // Unit completions as they arise, counted for the status queue's order
+  always @(posedge clk) begin
+    if (rst)
+      rep_arise <= 3'd0;
+    else
+      rep_arise <= {2'd0, drained_last[0]} + {2'd0, drained_last[1]} + {2'd0, drained_last[2]} + {2'd0, drained_last[3]};
+  end
+
+  always @(posedge clk) begin
+    if (rst) begin
       cp_state <= CP_IDLE;
-      turn <= 2'd0;
     end else begin
       case (cp_state)
         CP_IDLE: begin
-          if (found) begin
-            turn <= chosen + 2'd1;
+          if (found)
             cp_state <= cq_head_last[chosen] ? CP_READ : CP_SEND;
-          end
         end
         CP_READ: begin
           if (desc_grant)
