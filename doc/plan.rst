@@ -499,7 +499,7 @@ Clocks, resets and modes
      - 20 ns (func, mbist), 10 ns (shift)
      - ``mbist_tdr`` and its synchronizers
 
-The clocks are asynchronous. The only crossings are between ``mbist_tdr`` and ``mbist_ctrl``: a request and an acknowledge, each through ``sync_2ff``, with the mask and the result word held stable while the handshake runs. Each crossing path is bounded by set_max_delay -ignore_clock_latency of one core period, with its hold check dropped.
+The clocks are asynchronous. The only crossings are between ``mbist_tdr`` and ``mbist_ctrl``: a request and an acknowledge, each through ``sync_2ff``, with the mask and the result word held stable while the handshake runs. The core keeps an acknowledge that it has raised, and its result, through a core reset until the request falls. Each crossing path is bounded by set_max_delay -ignore_clock_latency of one core period, with its hold check dropped.
 
 ASAP7 scan flops have no asynchronous reset, so every register resets synchronously. ``reset_sync`` samples rst_n with two plain flops for both assertion and release, and the same module on tck makes the test domain's reset. Clock gates (``clock_gate``, an ICG whose test enable is test_mode OR scan_en) sit on every register group that holds between its loads: the bank registers and each bank's control, the tracker's die groups with their lookup results, the channel ports, the status queue, the sequencer's queues and plane-page identity, the descriptor store and the intakes' pin, header and CRC registers. Each SRAM's clock pin also has its own gate, enabled by the registered chip enable, so a macro is clocked only in the cycles in which it is accessed (functional or BIST). Each gate's enable is the functional enable OR the synchronized reset OR BIST activity, so a reset and BIST reach every gated register. Three gates leave BIST out, because their registers must keep their values through a BIST run: the intakes' pin register and CRC, which hold a header that waits while BIST runs, and the sequencer's plane-page identity.
 

@@ -173,3 +173,28 @@ test-status-order:
 	grep -e '^RUN' $$log; grep -m 5 -e '^ERROR' $$log; tail -n 1 $$log; \
 	if [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then echo "test-status-order: pass"; \
 	else echo "test-status-order: FAIL, see $$log"; exit 1; fi
+
+# A core reset while the BIST acknowledge crosses to tck, after a refused
+# start, after an aborted run and after a run that finds a stuck bit. The
+# bench runs twice, the second time with the stuck bit in the macro model.
+# BIST_RESET_RTL can point at another copy of the RTL.
+BIST_RESET_DIR ?= $(FLOW_BUILD)/bist_reset
+BIST_RESET_RTL ?= rtl
+BIST_RESET_MODELS = $(BIST_PAUSE_MODELS)
+BIST_RESET_FAULT = +ram_stuck_addr=77 +ram_stuck_bit=3
+
+.PHONY: test-bist-reset
+test-bist-reset:
+	@mkdir -p $(BIST_RESET_DIR)
+	@for file in $$(cat rtl/files.f); do echo $(BIST_RESET_RTL)/$${file#rtl/}; done > $(BIST_RESET_DIR)/files.f
+	@for file in $(BIST_RESET_MODELS) tests/bist_reset_tb.sv; do echo $$file; done >> $(BIST_RESET_DIR)/files.f
+	@status=0; \
+	for run in reset fault; do \
+	  log=$(BIST_RESET_DIR)/bist_reset_$$run.log; \
+	  if [ $$run = fault ]; then args="$(BIST_RESET_FAULT)"; else args=; fi; \
+	  $(SIM_RUN) $(BIST_RESET_DIR)/files.f bist_reset_tb $$args > $$log 2>&1; \
+	  grep -e '^RUN' $$log; grep -m 5 -e '^ERROR' $$log; tail -n 1 $$log; \
+	  if [ "$$(tail -n 1 $$log)" != "BENCH PASS" ]; then echo "test-bist-reset: FAIL, see $$log"; status=1; fi; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "test-bist-reset: pass"; fi; \
+	exit $$status

@@ -4,7 +4,8 @@
 // a time and then both descriptor macros, or answers refused when the block is not idle.
 // The bank wrappers compare each read and return bist_err four cycles after we issue the
 // read, and we keep a fail bit per macro and the first failing macro and address. The
-// acknowledge is then held, with the result stable, until the request falls.
+// acknowledge is then held, with the result stable, until the request falls, through a core
+// reset too.
 `default_nettype none
 
 module mbist_ctrl (
@@ -90,6 +91,11 @@ module mbist_ctrl (
   reg        aborted;
   reg        refused;
 
+  // The test data register loads the result two tck edges after its first flop takes the
+  // acknowledge, so a core reset must not clear an acknowledge that is out or its result. They
+  // are kept until the request falls.
+  wire ack_hold = ack_q & req_sync;
+
   wire running = (state == ST_GROUP) | (state == ST_MARCH) | (state == ST_DRAIN);
   wire start = (state == ST_IDLE) & req_rise & block_idle;
   wire refuse = (state == ST_IDLE) & req_rise & ~block_idle;
@@ -125,8 +131,8 @@ module mbist_ctrl (
   // control registers; a request that falls during a run stops it without an acknowledge
   always @(posedge clk) begin
     if (rst) begin
-      state <= ST_INIT;
-      ack_q <= 1'b0;
+      state <= ack_hold ? ST_ACK : ST_INIT;
+      ack_q <= ack_hold;
       bist_on_q <= 1'b0;
       drain_count <= 3'd0;
     end else if (stop) begin
@@ -297,12 +303,14 @@ module mbist_ctrl (
   // result word
   always @(posedge engine_clk) begin
     if (rst) begin
-      first_macro <= 5'd0;
-      first_addr <= 8'd0;
-      fail <= 26'd0;
-      fail_any <= 1'b0;
-      aborted <= 1'b0;
-      refused <= 1'b0;
+      if (~ack_hold) begin
+        first_macro <= 5'd0;
+        first_addr <= 8'd0;
+        fail <= 26'd0;
+        fail_any <= 1'b0;
+        aborted <= 1'b0;
+        refused <= 1'b0;
+      end
     end else if (state == ST_INIT) begin
       aborted <= req_sync;
     end else if (start | refuse) begin

@@ -74,7 +74,7 @@ reason = "macro mask, held while the request is high; the controller loads it on
 scheme = "qualified"
 from = ["u_mbist.aborted", "u_mbist.fail", "u_mbist.fail_any", "u_mbist.first_addr", "u_mbist.first_macro", "u_mbist.refused"]
 to = ["u_tdr.result_q"]
-reason = "BIST result, held while the acknowledge is high; the register loads it on the synchronized acknowledge"
+reason = "BIST result, held while the acknowledge is high, through a core reset too; the register loads it on the synchronized acknowledge"
 
 [[crossing]]
 scheme = "reset"
