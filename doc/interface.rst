@@ -160,7 +160,7 @@ Other bits are reserved. After reset the block holds 4 planes, 16 KB pages and a
 Normal operation
 ----------------
 
-Each stream sends one plane-page at a time, sector 0 first, and each sector's header repeats the plane-page's identity with its own sector number. For each plane-page the intake does the following.
+Each stream sends one plane-page at a time, sector 0 first, and each sector's header repeats the plane-page's identity with its own sector number. Of a later header, only its kind, its sector number and `last` are checked. For each plane-page the intake does the following.
 
 1. It takes the first header, checks its fields and looks it up in the tracker. The lookup changes nothing.
 2. It claims a free slot for the plane-page's channel.
@@ -177,7 +177,7 @@ A unit is complete when every plane-page has left its channel. The tracker entry
 Tracker rules
 -------------
 
-The tracker has TRACKER_ENTRIES entries, TRACKER_ENTRIES / 16 for each die. TRACKER_ENTRIES is a multiple of 16 from 16 to 80, and its default of 64 gives four entries a die. An entry is open while it is valid and its next expected index is below U. A header's word line and mode form its tag, searched only within the die's entries.
+The tracker has TRACKER_ENTRIES entries, TRACKER_ENTRIES / 16 for each die. TRACKER_ENTRIES is a multiple of 16 from 16 to 80, and its default of 64 gives four entries a die. Die d has entries ``d * TRACKER_ENTRIES / 16`` to ``(d + 1) * TRACKER_ENTRIES / 16 - 1``, the numbers that chN_unit reports, so at 64 entries die 13 has entries 52 to 55. An entry is open while it is valid and its next expected index is below U. A header's word line and mode form its tag, searched only within the die's entries.
 
 .. list-table::
    :header-rows: 1
@@ -198,7 +198,7 @@ When both intakes want one die, the die's turn decides which goes first. The tur
 
 The turn and the bound below apply only where the plane-page that passes first leaves no unit of the die open at its commit, because it is the single plane-page of its unit (U = 1, SLC with one plane) or the last plane-page of an open unit. Otherwise the first intake's commit opens a unit that is still open when the other intake retries. The other intake's plane-page opens a second unit on the die while the first is open, so it fails the tracker rules. It is reported as an order error (code 4) and dropped, and its lookup gives up the turn. Such a plane-page breaks the rule that a die is fed from one stream until its open unit has its last plane-page delivered, so the fault is the sender's. For example, at the reset configuration (4 planes) two streams that both open a new unit on one full die end with the first stream's unit staged and the other's first plane-page refused as an order error.
 
-Where the turn applies, it bounds the wait for a full die. The holder of the turn passes with the first entry of the die that frees after it took the turn. The other intake waits on the holder's plane-page, takes the turn at its next lookup and passes with the next entry that frees. An intake that waits for a full die thus passes by the second entry freed on that die after its first waiting lookup. For example, at 64 entries with both intakes sending single-plane SLC units to die 5 and its four entries all staged, the intake that waited first gets the first of the four to free and the other intake the second, and the two go on in turn while both keep waiting.
+Where the turn applies, it bounds the wait for a full die. The holder of the turn passes with the first entry of the die that frees after it took the turn. The other intake waits on the holder's plane-page, takes the turn at its next lookup and passes with the next entry that frees. An intake that waits for a full die thus passes by the second entry freed on that die after its first waiting lookup. For example, at 64 entries with both intakes sending single-plane SLC units to die 5, the die fills only while two of its units have left the channel and their completions wait behind a full status queue, and two more units are staged. The intake that waited first then gets the first of the four to free and the other intake the second, and the two go on in turn while both keep waiting.
 
 At the ports, the end of a wait is the cycle in which the waiting intake takes the beat after its first header (in_ready high while in_valid is high), with valid held high by the sender. The table gives the count from each event that can end a wait. Where a wait depends on more than one of them, the latest one counts. The spread of two cycles in each count comes from the retry, which a waiting intake makes every three cycles.
 
@@ -234,7 +234,7 @@ Units of one die are programmed in the order of their first commits. A unit whos
 Configuration
 -------------
 
-A configuration packet is applied only on an idle block. From its last beat both intakes hold new plane-page headers. Once no lookup or commit is in flight (a plane-page waiting for a slot counts as in flight), the tracker is empty, no slot is owned and the status queue has room, the setting is applied and answered in the same cycle, and the intakes are released. If any unit is open or staged, the answer is busy and nothing changes. Planes other than 1, 2 and 4, or page sizes other than 4, 8 and 16 KB, are answered refused and nothing changes. A configuration packet with a bad CRC is answered with a CRC error.
+A configuration packet is applied only on an idle block. From its last beat both intakes hold new plane-page headers. A read-back header taken in the same cycle as that last beat is in flight, not held. Once no lookup or commit is in flight (a plane-page waiting for a slot counts as in flight), the tracker is empty, no slot is owned and the status queue has room, the setting is applied and answered in the same cycle, and the intakes are released. If any unit is open or staged, the answer is busy and nothing changes. Planes other than 1, 2 and 4, or page sizes other than 4, 8 and 16 KB, are answered refused and nothing changes. A configuration packet with a bad CRC is answered with a CRC error.
 
 Status stream
 -------------
@@ -263,7 +263,7 @@ Every report is one 64-bit word.
    * - [47:32]
      - word-line address
    * - [31:0]
-     - command tag for a unit completion; the configuration for a configuration answer; else 0
+     - command tag for a unit completion; the configuration for a configuration answer (codes 6 to 8); else 0, also for a CRC or format error of a configuration packet
 
 .. list-table::
    :header-rows: 1
@@ -285,10 +285,10 @@ Every report is one 64-bit word.
      - a lookup that fails the tracker rules
    * - 5
      - die error
-     - a die outside the die map
+     - a die outside the die map, in a header without a format fault. Where a header has both, it is a format error
    * - 6
      - configuration applied
-     - [31:0] = die map, page size in KB, 0, planes, as in the configuration header's [31:0]
+     - [31:0] as in the configuration header's [31:0]
    * - 7
      - configuration busy
      - units were open; [31:0] as requested
@@ -296,13 +296,13 @@ Every report is one 64-bit word.
      - configuration refused
      - unsupported values; [31:0] as requested
 
-Identity fields of an error report are those of the plane-page's first header. A format error whose header is not a sector header has zero identity fields.
+Identity fields of an error report are those of the plane-page's first header. A format error at a header that is not a sector header has zero identity fields, whether that header is the plane-page's first or a later one, and a later one keeps its sector in [49:48]. Configuration answers have zero stream and identity fields.
 
 After a CRC or format error in a sector, the intake consumes the rest of the plane-page: it counts out the sectors that the page size gives, each ending as the stream framing says. A trailer without `last` is a format error for its plane-page, reported with that trailer's sector, and the beat after it is read as the next header. So at every page size a missing `last` costs only the plane-page that it belongs to, and the next plane-page is taken in its own right. For example, with 4 KB pages a plane-page whose trailer lacks `last` is reported as a format error for sector 0, and the plane-page after it is staged as usual. A configuration trailer without `last` is a format error as well, and the packet is not applied. The sender's resend starts at the next plane-page boundary with sector 0. A sector number is checked against the one expected, so a resend that starts elsewhere is refused with a format error.
 
-A sector header taken where a first header is due, with a sector number k other than 0, is a format error. The intake then drops only the sectors left in the plane-page that the header names, which is n - k sectors where n is the number of sectors in a plane-page (1, 2 or 4), or one sector where k is n or more. The next header with sector number 0 starts a plane-page. This covers a resend that starts at sector 1 to 3, and the tail of a plane-page whose framing was lost, as after a stray beat or a sector of 259 beats. For example, with 8 KB pages a stray beat without `last` is framed as a 258-beat sector of its own and ends on the 256th data beat of the next plane-page's sector 0. That sector's trailer is then a one-beat frame and the sector 1 header drops sector 1 alone, which gives three format errors and one lost plane-page, and the plane-page after it is staged.
+A sector header taken where a first header is due, with a sector number k other than 0, is a format error, reported with its own identity and sector 0. The intake then drops only the sectors left in the plane-page that the header names, which is n - k sectors where n is the number of sectors in a plane-page (1, 2 or 4), or one sector where k is n or more. The next header with sector number 0 starts a plane-page. This covers a resend that starts at sector 1 to 3, and the tail of a plane-page whose framing was lost, as after a stray beat or a sector of 259 beats. For example, with 8 KB pages a stray beat without `last` is framed as a 258-beat sector of its own and ends on the 256th data beat of the next plane-page's sector 0. That sector's trailer is then a one-beat frame and the sector 1 header drops sector 1 alone, which gives three format errors and one lost plane-page, and the plane-page after it is staged.
 
-Reports from the two intakes and the sequencer are queued in the order they arise; where two arise in one cycle, the sequencer's goes first, then the host's, then the read-back's. The queue holds eight. When it is full, the sequencer holds its next unit completion and each intake holds its next report, and each holds its own traffic until the report is taken.
+Reports from the two intakes and the sequencer are queued in the order they arise, and a report that waits for room keeps its place in that order. A unit completion arises at its channel's last beat. An intake's error report arises when the fault is found, at the beat that fails the plane-page or, for an order error, at the lookup, and the rest of the plane-page is consumed after it. A first header that has to wait before it is checked (behind a report, a configuration packet or a BIST run) counts as failing in the last cycle of its wait. Where two reports arise in one cycle, the sequencer's goes first, then the host's, then the read-back's. The queue holds eight. When it is full, the sequencer holds its next unit completion and each intake holds its next report, and each holds its own traffic until the report is taken. While a unit completion waits for room, each channel goes on sending until two of its sent plane-pages wait for their completions, and then holds.
 
 Slots and channels
 ------------------
@@ -329,6 +329,8 @@ Where requests meet
      - the lookup sees the table before the update; every port sees it in the next cycle
    * - both streams claim a slot in one cycle
      - the one whose turn it is gets it, the other waits
+   * - both intakes commit to one channel in one cycle
+     - both plane-pages are queued, the host's first
    * - a configuration packet against traffic on the other stream
      - the configuration waits until nothing is in flight; busy if any unit is open or staged
    * - a BIST start against traffic
@@ -412,6 +414,8 @@ Control word, taken at Update-DR:
    * - [63:27]
      - ignored
 
+A start with no mask bit set tests nothing and reads done alone.
+
 Result word, loaded at Capture-DR:
 
 .. list-table::
@@ -420,7 +424,7 @@ Result word, loaded at Capture-DR:
    * - bits
      - field
    * - [0]
-     - done, sticky until the next start
+     - done, set when a start ends (refused and aborted starts included) and held until the next start. Once active has fallen, a refused start reads 0x3 and a start cut by a core reset 0x5
    * - [1]
      - refused: the block was not idle
    * - [2]
@@ -442,7 +446,7 @@ A run tests every macro in the mask with a march C- test (w0; up r0 w1; up r1 w0
 
 A start is taken only while no run is active. The core starts a run only on a rising edge of its synchronized request, seen after its own reset, and only if the block is idle (tracker empty, no slot owned, both intakes between plane-pages, status queue empty); otherwise it answers refused. While a run owns the banks, hw_ready, rb_ready and every chN_valid are low. Polling (Capture-DR and Shift-DR, or an Update-DR without start) never disturbs a run.
 
-The start timing is counted in clk cycles at the core. Cycle 0 is the first cycle in which the output of the core's request synchronizer (u_mbist.req_sync) is high after being low, and cycle n begins n rising edges of clk later. The idle test that decides between a start and a refusal is made in cycle 0.
+The start timing is counted in clk cycles at the core. Cycle 0 is the first cycle in which the output of the core's request synchronizer (u_mbist.req_sync) is high after being low, and cycle n begins n rising edges of clk later. The idle test that decides between a start and a refusal is made in cycle 0. A first header taken before the clk edge that begins cycle 0 makes the block busy, and the start is refused. For a header taken at that edge or later the run starts, and the header's plane-page waits until the run ends.
 
 .. list-table::
    :header-rows: 1
@@ -475,7 +479,7 @@ Resets
      - effect
    * - rst_n alone
      - 8 clk cycles
-     - all core state is cleared: tracker empty, slots free, queues empty, configuration back to its reset value. Staged plane-pages are lost without a report. A BIST run is cut; when the core leaves reset with the request still high it acknowledges with aborted set and does not run, so the tck side completes its handshake and can start again.
+     - all core state is cleared: tracker empty, slots free, queues empty, configuration back to its reset value. Staged plane-pages are lost without a report. A BIST run is cut; when the core leaves reset with the request still high it acknowledges with aborted set and does not run, so the tck side completes its handshake and can start again. An acknowledge that is already high stays high through the reset, with its result, until the request falls, so the test data register always loads the start's own outcome.
    * - trst_n alone
      - 4 tck cycles, with tck running
      - the test data register, its control, done and request are cleared. A run in progress stops once the request's fall reaches the core, and the core drops its acknowledge. A new start is taken once that acknowledge has fallen.

@@ -452,11 +452,11 @@ Decisions for the specification
 5. A plane-page that has passed its lookup and waits for a slot counts as in
    flight for a configuration packet. All three answers are given at the
    same point, once neither intake has a plane-page in flight. An invalid
-   packet is answered refused, otherwise any open unit gives busy, otherwise
-   the packet is applied once the tracker is empty and no slot is owned. We
-   also ran the message model once by hand with busy given for units that
-   are only waiting to drain, and it passed as well (812,799 states), so
-   either reading is safe.
+   packet is answered refused, otherwise any open or staged unit gives busy,
+   otherwise the packet is applied. We checked this reading by running the
+   message model once by hand, and it passed (812,799 states). ``make
+   model`` keeps the other reading, in which only an open unit gives busy
+   and the packet is applied once the tracker is empty and no slot is owned.
 6. A configuration is applied only on an empty tracker with no slot owned,
    so an entry's settings always equal the global ones. The specification
    can keep per-entry settings as a safeguard or drop them.
