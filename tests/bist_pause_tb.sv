@@ -5,88 +5,12 @@
 `timescale 1ns / 1ps
 
 module bist_pause_tb;
-  localparam int HALF_LOW_PS = 355;       // clk: 0.709 ns, rising at 354 + 709 k ps
-  localparam int HALF_HIGH_PS = 354;
-  localparam int CLK_PS = 709;
-  localparam realtime TCK_PERIOD = 20.0;
-  localparam int TCK_HALF_PS = 10000;
+  `include "pag_harness.svh"
+
   localparam int OFFSETS[13] = '{-4, -3, -2, -1, 0, 1, 2, 3, 4, 5, 6, 7, 8};
   localparam logic [25:0] MASK = 26'h3ff_ffff;  // all banks and both descriptor macros
   localparam logic [15:0] WL = 16'h5a3c;
   localparam logic [31:0] TAG = 32'hc0de_0b15;
-  localparam int POLL_LIMIT = 40;
-
-  logic clk = 1'b0;
-  logic tck = 1'b0;
-  logic rst_n = 1'b0;
-  logic trst_n = 1'b0;
-
-  logic hw_valid = 1'b0;
-  logic hw_last = 1'b0;
-  logic [127:0] hw_data = '0;
-  wire hw_ready;
-  logic rb_valid = 1'b0;
-  logic rb_last = 1'b0;
-  logic [127:0] rb_data = '0;
-  wire rb_ready;
-  wire st_valid;
-  logic st_ready = 1'b1;
-  wire [63:0] st_data;
-
-  wire ch0_valid, ch1_valid, ch2_valid, ch3_valid;
-  logic ch0_ready = 1'b1, ch1_ready = 1'b1, ch2_ready = 1'b1, ch3_ready = 1'b1;
-  wire ch0_last, ch1_last, ch2_last, ch3_last;
-  wire [31:0] ch0_data, ch1_data, ch2_data, ch3_data;
-  wire [31:0] ch0_crc, ch1_crc, ch2_crc, ch3_crc;
-  wire [3:0] ch0_die, ch1_die, ch2_die, ch3_die;
-  wire [1:0] ch0_plane, ch1_plane, ch2_plane, ch3_plane;
-  wire [1:0] ch0_page, ch1_page, ch2_page, ch3_page;
-  wire ch0_mode, ch1_mode, ch2_mode, ch3_mode;
-  wire [6:0] ch0_unit, ch1_unit, ch2_unit, ch3_unit;
-  wire [15:0] ch0_wl, ch1_wl, ch2_wl, ch3_wl;
-
-  logic tap_sel = 1'b0;
-  logic tap_capture_dr = 1'b0;
-  logic tap_shift_dr = 1'b0;
-  logic tap_update_dr = 1'b0;
-  logic tap_tdi = 1'b0;
-  wire tap_tdo;
-
-  logic scan_en = 1'b0;
-  logic test_mode = 1'b0;
-  logic [47:0] scan_in = '0;
-  wire [47:0] scan_out;
-
-  pag dut (.*);
-
-  initial forever begin
-    #(HALF_HIGH_PS / 1000.0) clk = 1'b1;
-    #(HALF_LOW_PS / 1000.0) clk = 1'b0;
-  end
-  always #(TCK_PERIOD / 2) tck = ~tck;
-
-  function automatic longint now_ps();
-    return longint'($realtime * 1000.0);
-  endfunction
-
-  // ---------------------------------------------------------------- checks
-  int errors = 0;
-  string run_name = "";
-  string first_error = "";
-
-  task automatic fail(input string message);
-    errors++;
-    if (first_error == "") first_error = message;
-    $display("ERROR %0t: %s", $realtime, message);
-  endtask
-
-  function automatic logic [31:0] crc_word(input logic [31:0] crc, input logic [127:0] word);
-    for (int i = 127; i >= 0; i--) begin
-      logic feedback = crc[31] ^ word[i];
-      crc = {crc[30:0], 1'b0} ^ (feedback ? 32'h04c1_1db7 : 32'h0);
-    end
-    return crc;
-  endfunction
 
   // ---------------------------------------------------------------- the page
   logic [127:0] header;
@@ -94,12 +18,9 @@ module bist_pause_tb;
   logic [31:0] data_crc;   // CRC of the 256 data words, as the channel sends it
   logic [31:0] sector_crc; // CRC of the header and the data words, for the trailer
 
+  // sector 0, SLC, page type 0, plane 0, die 0
   task automatic make_page(input int run);
-    header = '0;
-    header[127:124] = 4'd1;
-    header[95:64] = TAG ^ run;
-    header[47:32] = WL;
-    // sector 0, SLC, page type 0, plane 0, die 0
+    header = sector_header(0, WL, TAG ^ run);
     data_crc = 32'hffff_ffff;
     sector_crc = crc_word(32'hffff_ffff, header);
     foreach (words[i]) begin
@@ -125,7 +46,6 @@ module bist_pause_tb;
 
   always @(posedge clk) begin
     logic [31:0] expected;
-    logic [63:0] completion;
     edge_count++;
     // cycle 0 is probed inside, as the specification allows, since the
     // idle test is made there: u_mbist.req_sync high after being low
@@ -133,107 +53,43 @@ module bist_pause_tb;
     req_sync_was = dut.u_mbist.req_sync;
     if (counting_ready && hw_ready !== 1'b1) ready_low_cycles++;
     if (monitor_on) begin
-    if (hw_valid && hw_ready === 1'b1 && hw_data === header && header_taken_edge < 0) header_taken_edge = edge_count;
-    if ({ch1_valid, ch2_valid, ch3_valid} !== 3'b000)
-      fail($sformatf("%s: valid on channel 1 to 3: %b%b%b", run_name, ch1_valid, ch2_valid, ch3_valid));
-    if (ch0_valid !== 1'b0 && ch0_valid !== 1'b1) fail({run_name, ": ch0_valid unknown"});
-    if (ch0_valid === 1'b1 && ch0_ready) begin
-      expected = beats < 1024 ? words[beats / 4][127 - 32 * (beats % 4) -: 32] : 'x;
-      if (beats >= 1024) fail($sformatf("%s: channel 0 beat %0d beyond the plane-page's 1024", run_name, beats));
-      else if (ch0_data !== expected)
-        fail($sformatf("%s: channel 0 beat %0d: data %h, sent %h", run_name, beats, ch0_data, expected));
-      if (ch0_last !== (beats == 1023)) fail($sformatf("%s: channel 0 beat %0d: last %b", run_name, beats, ch0_last));
-      if ({ch0_die, ch0_plane, ch0_page, ch0_mode, ch0_wl} !== {4'd0, 2'd0, 2'd0, 1'b0, WL})
-        fail($sformatf("%s: channel 0 beat %0d: die %0d plane %0d page %0d mode %0d wl %h, sent 0 0 0 0 %h", run_name, beats,
-                       ch0_die, ch0_plane, ch0_page, ch0_mode, ch0_wl, WL));
-      if (beats == 0) unit_seen = ch0_unit;
-      else if (ch0_unit !== unit_seen) fail($sformatf("%s: channel 0 beat %0d: unit %h changed from %h", run_name, beats, ch0_unit, unit_seen));
-      if (beats == 1023 && ch0_crc !== data_crc) fail($sformatf("%s: channel 0 crc %h, expected %h", run_name, ch0_crc, data_crc));
-      beats++;
-    end
-    if (st_valid === 1'b1 && st_ready) begin
-      completion = {4'd1, 1'b0, 4'd0, 2'd0, 2'd0, 1'b0, 2'd0, WL, header[95:64]};
-      if (st_data[63:60] == 4'd6 && st_data[31:0] == 32'hffff_0401 && config_answers == 0) config_answers++;
-      else if (st_data === completion && completions == 0) completions++;
-      else fail($sformatf("%s: unexpected status word %h (code %0d)", run_name, st_data, st_data[63:60]));
-    end else if (st_valid !== 1'b0 && st_valid !== 1'b1) fail({run_name, ": st_valid unknown"});
+      if (hw_valid && hw_ready === 1'b1 && hw_data === header && header_taken_edge < 0) header_taken_edge = edge_count;
+      if ({ch1_valid, ch2_valid, ch3_valid} !== 3'b000)
+        fail($sformatf("%s: valid on channel 1 to 3: %b%b%b", run_name, ch1_valid, ch2_valid, ch3_valid));
+      if (ch0_valid !== 1'b0 && ch0_valid !== 1'b1) fail({run_name, ": ch0_valid unknown"});
+      if (ch0_valid === 1'b1 && ch0_ready) begin
+        expected = beats < 1024 ? words[beats / 4][127 - 32 * (beats % 4) -: 32] : 'x;
+        if (beats >= 1024) fail($sformatf("%s: channel 0 beat %0d beyond the plane-page's 1024", run_name, beats));
+        else if (ch0_data !== expected)
+          fail($sformatf("%s: channel 0 beat %0d: data %h, sent %h", run_name, beats, ch0_data, expected));
+        if (ch0_last !== (beats == 1023)) fail($sformatf("%s: channel 0 beat %0d: last %b", run_name, beats, ch0_last));
+        if ({ch0_die, ch0_plane, ch0_page, ch0_mode, ch0_wl} !== {4'd0, 2'd0, 2'd0, 1'b0, WL})
+          fail($sformatf("%s: channel 0 beat %0d: die %0d plane %0d page %0d mode %0d wl %h, sent 0 0 0 0 %h", run_name,
+                         beats, ch0_die, ch0_plane, ch0_page, ch0_mode, ch0_wl, WL));
+        if (beats == 0) unit_seen = ch0_unit;
+        else if (ch0_unit !== unit_seen)
+          fail($sformatf("%s: channel 0 beat %0d: unit %h changed from %h", run_name, beats, ch0_unit, unit_seen));
+        if (beats == 1023 && ch0_crc !== data_crc) fail($sformatf("%s: channel 0 crc %h, expected %h", run_name, ch0_crc, data_crc));
+        beats++;
+      end
+      if (st_valid === 1'b1 && st_ready) begin
+        if (st_data[63:60] == 4'd6 && st_data[31:0] == CONFIG && config_answers == 0) config_answers++;
+        else if (st_data === completion(0, 0, WL, header[95:64]) && completions == 0) completions++;
+        else fail($sformatf("%s: unexpected status word %h (code %0d)", run_name, st_data, st_data[63:60]));
+      end else if (st_valid !== 1'b0 && st_valid !== 1'b1) fail({run_name, ": st_valid unknown"});
     end
   end
 
   // --------------------------------------------------------- host stream
-  // A beat is put on the port after a falling edge and held until taken.
-  task automatic put_beat(input logic [127:0] data, input logic last);
-    hw_valid = 1'b1;
-    hw_data = data;
-    hw_last = last;
-    do @(posedge clk); while (hw_ready !== 1'b1);
-    @(negedge clk);
-    hw_valid = 1'b0;
-    hw_data = '0;
-    hw_last = 1'b0;
-  endtask
-
-  task automatic send_config();
-    logic [127:0] cfg = '0;
-    cfg[127:124] = 4'd2;
-    cfg[31:0] = 32'hffff_0401;  // all dies, 4 KB pages, one plane
-    put_beat(cfg, 1'b0);
-    put_beat({96'b0, crc_word(32'hffff_ffff, cfg)}, 1'b1);
-  endtask
-
   task automatic send_rest();
-    foreach (words[i]) put_beat(words[i], 1'b0);
-    put_beat({96'b0, sector_crc}, 1'b1);
-  endtask
-
-  // ------------------------------------------------------------------ TAP
-  // Signals change after a falling edge of tck and act on the next rising edge.
-  task automatic tap_write(input logic [63:0] word);
-    @(negedge tck);
-    tap_sel = 1'b1;
-    tap_shift_dr = 1'b1;
-    for (int i = 0; i < 64; i++) begin
-      tap_tdi = word[i];
-      @(negedge tck);
-    end
-    tap_shift_dr = 1'b0;
-  endtask
-
-  task automatic tap_update();
-    tap_update_dr = 1'b1;
-    @(negedge tck);
-    tap_update_dr = 1'b0;
-    tap_sel = 1'b0;
-  endtask
-
-  task automatic tap_read(output logic [63:0] word);
-    @(negedge tck);
-    tap_sel = 1'b1;
-    tap_capture_dr = 1'b1;
-    @(negedge tck);
-    tap_capture_dr = 1'b0;
-    tap_shift_dr = 1'b1;
-    tap_tdi = 1'b0;
-    for (int i = 0; i < 64; i++) begin
-      word[i] = tap_tdo;
-      @(negedge tck);
-    end
-    tap_shift_dr = 1'b0;
-    tap_sel = 1'b0;
+    foreach (words[i]) put_beat(0, words[i], 1'b0);
+    put_beat(0, {96'b0, sector_crc}, 1'b1);
   endtask
 
   // ---------------------------------------------------------------- resets
-  task automatic reset_both();
+  task automatic reset_run();
     monitor_on = 1'b0;
-    hw_valid = 1'b0;
-    rst_n = 1'b0;
-    trst_n = 1'b0;
-    repeat (5) @(negedge tck);
-    trst_n = 1'b1;
-    @(negedge tck);
-    @(negedge clk);
-    rst_n = 1'b1;
-    repeat (8) @(negedge clk);
+    reset_both();
     beats = 0;
     completions = 0;
     config_answers = 0;
@@ -254,7 +110,7 @@ module bist_pause_tb;
     string name = bist ? $sformatf("offset %0d", offset) : "no BIST";
 
     run_name = name;
-    reset_both();
+    reset_run();
     make_page(number);
     send_config();
     repeat (20) @(negedge clk);
@@ -263,15 +119,10 @@ module bist_pause_tb;
     if (!bist) begin
       @(negedge clk);
       counting_ready = 1'b1;
-      put_beat(header, 1'b0);
+      put_beat(0, header, 1'b0);
       send_rest();
     end else begin
-      tap_write({37'b0, MASK, 1'b1});
-      // Keep the Update-DR edge clear of every clk edge, so that its count is exact.
-      while (((now_ps() + TCK_HALF_PS - HALF_HIGH_PS) % CLK_PS) < 50 ||
-             ((now_ps() + TCK_HALF_PS - HALF_HIGH_PS) % CLK_PS) > CLK_PS - 50)
-        @(negedge tck);
-      update_ps = now_ps() + TCK_HALF_PS;
+      tap_load_start(MASK, update_ps);
       base_ps = update_ps - ((update_ps - HALF_HIGH_PS) % CLK_PS);  // offset 0: last clk edge at or before it
       fork
         tap_update();
@@ -280,16 +131,10 @@ module bist_pause_tb;
           while (now_ps() + HALF_HIGH_PS != base_ps + offset * CLK_PS) @(negedge clk);
           accept_edge = edge_count + 1;
           counting_ready = 1'b1;
-          put_beat(header, 1'b0);
+          put_beat(0, header, 1'b0);
           send_rest();
         end
-        begin
-          // until done, and the acknowledge has fallen
-          do begin
-            tap_read(result);
-            polls++;
-          end while (!(result[0] === 1'b1 && result[3] === 1'b0) && polls < POLL_LIMIT);
-        end
+        poll(result, polls);
       join
     end
 
@@ -334,8 +179,6 @@ module bist_pause_tb;
     run(0, 1'b0, 0);
     foreach (OFFSETS[i]) run(i + 1, 1'b1, OFFSETS[i]);
     if (inside_runs == 0) fail("no run had the header inside the block when BIST started");
-    if (errors > 0) $display("BENCH FAIL: %0d errors, first: %s", errors, first_error);
-    else $display("BENCH PASS");
-    $finish;
+    finish_bench();
   end
 endmodule

@@ -2,82 +2,15 @@
 `timescale 1ns / 1ps
 
 module bist_reset_tb;
-  localparam int HALF_LOW_PS = 355;       // clk: 0.709 ns, rising at 354 + 709 k ps
-  localparam int HALF_HIGH_PS = 354;
-  localparam int CLK_PS = 709;
-  localparam realtime TCK_PERIOD = 20.0;
-  localparam int TCK_HALF_PS = 10000;
-  localparam int TCK_PS = 20000;
+  `include "pag_harness.svh"
+
   localparam logic [25:0] MASK_ALL = 26'h3ff_ffff;
   localparam int FAULT_BANK = 5;
   localparam logic [25:0] MASK_FAULT = 26'(1) << FAULT_BANK;
   localparam int LONG_RESET = 120;        // clk cycles
   localparam int SHORT_RESET = 8;
-  localparam int POLL_LIMIT = 40;
 
-  logic clk = 1'b0;
-  logic tck = 1'b0;
-  logic rst_n = 1'b0;
-  logic trst_n = 1'b0;
-
-  logic hw_valid = 1'b0;
-  logic hw_last = 1'b0;
-  logic [127:0] hw_data = '0;
-  wire hw_ready;
-  logic rb_valid = 1'b0;
-  logic rb_last = 1'b0;
-  logic [127:0] rb_data = '0;
-  wire rb_ready;
-  wire st_valid;
-  logic st_ready = 1'b1;
-  wire [63:0] st_data;
-
-  wire ch0_valid, ch1_valid, ch2_valid, ch3_valid;
-  logic ch0_ready = 1'b1, ch1_ready = 1'b1, ch2_ready = 1'b1, ch3_ready = 1'b1;
-  wire ch0_last, ch1_last, ch2_last, ch3_last;
-  wire [31:0] ch0_data, ch1_data, ch2_data, ch3_data;
-  wire [31:0] ch0_crc, ch1_crc, ch2_crc, ch3_crc;
-  wire [3:0] ch0_die, ch1_die, ch2_die, ch3_die;
-  wire [1:0] ch0_plane, ch1_plane, ch2_plane, ch3_plane;
-  wire [1:0] ch0_page, ch1_page, ch2_page, ch3_page;
-  wire ch0_mode, ch1_mode, ch2_mode, ch3_mode;
-  wire [6:0] ch0_unit, ch1_unit, ch2_unit, ch3_unit;
-  wire [15:0] ch0_wl, ch1_wl, ch2_wl, ch3_wl;
-
-  logic tap_sel = 1'b0;
-  logic tap_capture_dr = 1'b0;
-  logic tap_shift_dr = 1'b0;
-  logic tap_update_dr = 1'b0;
-  logic tap_tdi = 1'b0;
-  wire tap_tdo;
-
-  logic scan_en = 1'b0;
-  logic test_mode = 1'b0;
-  logic [47:0] scan_in = '0;
-  wire [47:0] scan_out;
-
-  pag dut (.*);
-
-  initial forever begin
-    #(HALF_HIGH_PS / 1000.0) clk = 1'b1;
-    #(HALF_LOW_PS / 1000.0) clk = 1'b0;
-  end
-  always #(TCK_PERIOD / 2) tck = ~tck;
-
-  function automatic longint now_ps();
-    return longint'($realtime * 1000.0);
-  endfunction
-
-  // ---------------------------------------------------------------- checks
-  int errors = 0;
-  string first_error = "";
-
-  task automatic fail(input string message);
-    errors++;
-    if (first_error == "") first_error = message;
-    $display("ERROR %0t: %s", $realtime, message);
-  endtask
-
+  // --------------------------------------------------------------- results
   function automatic string outcome(input logic [63:0] result);
     if (result === 64'h1) return "clean pass";
     if (result === 64'h3) return "refused";
@@ -97,74 +30,7 @@ module bist_reset_tb;
     return word;
   endfunction
 
-  // ------------------------------------------------------------------ TAP
-  // Signals change after a falling edge of tck and act on the next rising edge.
-  task automatic tap_write(input logic [63:0] word);
-    @(negedge tck);
-    tap_sel = 1'b1;
-    tap_shift_dr = 1'b1;
-    for (int i = 0; i < 64; i++) begin
-      tap_tdi = word[i];
-      @(negedge tck);
-    end
-    tap_shift_dr = 1'b0;
-  endtask
-
-  task automatic tap_update();
-    tap_update_dr = 1'b1;
-    @(negedge tck);
-    tap_update_dr = 1'b0;
-    tap_sel = 1'b0;
-  endtask
-
-  task automatic tap_read(output logic [63:0] word);
-    @(negedge tck);
-    tap_sel = 1'b1;
-    tap_capture_dr = 1'b1;
-    @(negedge tck);
-    tap_capture_dr = 1'b0;
-    tap_shift_dr = 1'b1;
-    tap_tdi = 1'b0;
-    for (int i = 0; i < 64; i++) begin
-      word[i] = tap_tdo;
-      @(negedge tck);
-    end
-    tap_shift_dr = 1'b0;
-    tap_sel = 1'b0;
-  endtask
-
-  // Shift the start in and wait for an Update-DR edge clear of every clk
-  // edge, so that the crossing does not race in a zero-delay simulation.
-  task automatic tap_load_start(input logic [25:0] mask, output longint update_ps);
-    tap_write({37'b0, mask, 1'b1});
-    while (((now_ps() + TCK_HALF_PS - HALF_HIGH_PS) % CLK_PS) < 50 ||
-           ((now_ps() + TCK_HALF_PS - HALF_HIGH_PS) % CLK_PS) > CLK_PS - 50)
-      @(negedge tck);
-    update_ps = now_ps() + TCK_HALF_PS;
-  endtask
-
-  task automatic poll(output logic [63:0] result, output int polls);
-    polls = 0;
-    do begin
-      tap_read(result);
-      polls++;
-    end while (!(result[0] === 1'b1 && result[3] === 1'b0) && polls < POLL_LIMIT);
-  endtask
-
   // ---------------------------------------------------------------- resets
-  task automatic reset_both();
-    {hw_valid, rb_valid} = '0;
-    st_ready = 1'b1;
-    rst_n = 1'b0;
-    trst_n = 1'b0;
-    repeat (5) @(negedge tck);
-    trst_n = 1'b1;
-    @(negedge tck);
-    @(negedge clk);
-    rst_n = 1'b1;
-    repeat (8) @(negedge clk);
-  endtask
-
   // rst_n low from at_ps for the given clk cycles. The edges are moved off
   // the clk edges by 60 ps where they would fall within 30 ps of one.
   task automatic core_reset_at(input longint at_ps, input int cycles, output longint asserted_ps);
@@ -180,21 +46,6 @@ module bist_reset_tb;
     rst_n = 1'b0;
     #(cycles * CLK_PS / 1000.0);
     rst_n = 1'b1;
-  endtask
-
-  // One failing two-beat frame on the host stream (unknown kind)
-  task automatic send_bad_frame();
-    @(negedge clk);
-    hw_valid = 1'b1;
-    hw_data = {4'd3, 124'd0};
-    hw_last = 1'b0;
-    do @(posedge clk); while (hw_ready !== 1'b1);
-    @(negedge clk);
-    hw_data = '0;
-    hw_last = 1'b1;
-    do @(posedge clk); while (hw_ready !== 1'b1);
-    @(negedge clk);
-    {hw_valid, hw_last} = '0;
   endtask
 
   // ------------------------------------------------------------------ runs
@@ -220,7 +71,8 @@ module bist_reset_tb;
     int polls;
     reset_both();
     st_ready = 1'b0;
-    send_bad_frame();
+    @(negedge clk);
+    send_bad_frame(0);
     repeat (20) @(negedge clk);
     if (st_valid !== 1'b1) fail({name, ": no report waits in the status queue"});
 
@@ -344,8 +196,6 @@ module bist_reset_tb;
       aborted_run(34, SHORT_RESET);
       aborted_run(38, SHORT_RESET);
     end
-    if (errors > 0) $display("BENCH FAIL: %0d errors, first: %s", errors, first_error);
-    else $display("BENCH PASS");
-    $finish;
+    finish_bench();
   end
 endmodule

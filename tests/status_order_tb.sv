@@ -2,10 +2,8 @@
 `timescale 1ns / 1ps
 
 module status_order_tb;
-  localparam int HALF_LOW_PS = 355;       // clk: 0.709 ns, rising at 354 + 709 k ps
-  localparam int HALF_HIGH_PS = 354;
-  localparam realtime TCK_PERIOD = 20.0;
-  localparam logic [31:0] CONFIG = 32'hffff_0401;  // all dies, 4 KB pages, one plane
+  `include "pag_harness.svh"
+
   localparam int PAGE_BEATS = 1024;
   localparam int QUEUE_DEPTH = 8;
   localparam int HELD_GAP = 1200;         // case B: cycles between completions
@@ -13,96 +11,16 @@ module status_order_tb;
   localparam int TIMEOUT = 20000;
   localparam int NONE = 99;               // case D: no beat to land
 
-  logic clk = 1'b0;
-  logic tck = 1'b0;
-  logic rst_n = 1'b0;
-  logic trst_n = 1'b0;
-
-  logic hw_valid = 1'b0;
-  logic hw_last = 1'b0;
-  logic [127:0] hw_data = '0;
-  wire hw_ready;
-  logic rb_valid = 1'b0;
-  logic rb_last = 1'b0;
-  logic [127:0] rb_data = '0;
-  wire rb_ready;
-  wire st_valid;
-  logic st_ready = 1'b1;
-  wire [63:0] st_data;
-
-  logic [3:0] ch_ready = '0;
-  wire ch0_ready = ch_ready[0];
-  wire ch1_ready = ch_ready[1];
-  wire ch2_ready = ch_ready[2];
-  wire ch3_ready = ch_ready[3];
-  wire ch0_valid, ch1_valid, ch2_valid, ch3_valid;
-  wire ch0_last, ch1_last, ch2_last, ch3_last;
-  wire [31:0] ch0_data, ch1_data, ch2_data, ch3_data;
-  wire [31:0] ch0_crc, ch1_crc, ch2_crc, ch3_crc;
-  wire [3:0] ch0_die, ch1_die, ch2_die, ch3_die;
-  wire [1:0] ch0_plane, ch1_plane, ch2_plane, ch3_plane;
-  wire [1:0] ch0_page, ch1_page, ch2_page, ch3_page;
-  wire ch0_mode, ch1_mode, ch2_mode, ch3_mode;
-  wire [6:0] ch0_unit, ch1_unit, ch2_unit, ch3_unit;
-  wire [15:0] ch0_wl, ch1_wl, ch2_wl, ch3_wl;
   wire [3:0] ch_valid = {ch3_valid, ch2_valid, ch1_valid, ch0_valid};
   wire [3:0] ch_last = {ch3_last, ch2_last, ch1_last, ch0_last};
   wire [3:0] ch_die[4] = '{ch0_die, ch1_die, ch2_die, ch3_die};
 
-  logic tap_sel = 1'b0;
-  logic tap_capture_dr = 1'b0;
-  logic tap_shift_dr = 1'b0;
-  logic tap_update_dr = 1'b0;
-  logic tap_tdi = 1'b0;
-  wire tap_tdo;
-
-  logic scan_en = 1'b0;
-  logic test_mode = 1'b0;
-  logic [47:0] scan_in = '0;
-  wire [47:0] scan_out;
-
-  pag dut (.*);
-
-  initial forever begin
-    #(HALF_HIGH_PS / 1000.0) clk = 1'b1;
-    #(HALF_LOW_PS / 1000.0) clk = 1'b0;
-  end
-  always #(TCK_PERIOD / 2) tck = ~tck;
-
-  // ---------------------------------------------------------------- checks
-  int errors = 0;
-  string run_name = "";
-  string first_error = "";
-
-  task automatic fail(input string message);
-    errors++;
-    if (first_error == "") first_error = message;
-    $display("ERROR %0t: %s", $realtime, message);
-  endtask
-
-  function automatic logic [31:0] crc_word(input logic [31:0] crc, input logic [127:0] word);
-    for (int i = 127; i >= 0; i--) begin
-      logic feedback = crc[31] ^ word[i];
-      crc = {crc[30:0], 1'b0} ^ (feedback ? 32'h04c1_1db7 : 32'h0);
-    end
-    return crc;
+  function automatic string stream_name(input int stream);
+    return stream == 0 ? "host" : "rb";
   endfunction
 
-  function automatic logic [63:0] completion(input int stream, input int die, input logic [15:0] wl,
-                                             input logic [31:0] tag);
-    return {4'd1, 1'(stream), 4'(die), 2'd0, 2'd0, 1'b0, 2'd0, wl, tag};
-  endfunction
-
-  function automatic logic [63:0] format_error(input int stream);
-    return {4'd3, 1'(stream), 59'd0};
-  endfunction
-
-  function automatic logic [63:0] crc_error(input int stream, input int die, input logic [15:0] wl);
-    return {4'd2, 1'(stream), 4'(die), 2'd0, 2'd0, 1'b0, 2'd0, wl, 32'd0};
-  endfunction
-
-  function automatic logic [63:0] die_error(input int stream, input int die, input logic [15:0] wl);
-    return {4'd5, 1'(stream), 4'(die), 2'd0, 2'd0, 1'b0, 2'd0, wl, 32'd0};
+  function automatic string port_state(input bit held);
+    return held ? "held" : "open";
   endfunction
 
   // -------------------------------------------------------------- monitors
@@ -143,34 +61,6 @@ module status_order_tb;
     for (int c = 0; c < 4; c++) ch_ready[c] = monitor_on && taken[c] < allowed[c];
 
   // --------------------------------------------------------------- streams
-  // A beat is put on the port after a falling edge and held until taken.
-  task automatic put_beat(input int stream, input logic [127:0] data, input logic last);
-    if (stream == 0) {hw_valid, hw_data, hw_last} = {1'b1, data, last};
-    else {rb_valid, rb_data, rb_last} = {1'b1, data, last};
-    do @(posedge clk); while ((stream == 0 ? hw_ready : rb_ready) !== 1'b1);
-    @(negedge clk);
-    if (stream == 0) {hw_valid, hw_data, hw_last} = '0;
-    else {rb_valid, rb_data, rb_last} = '0;
-  endtask
-
-  task automatic send_config(input logic [31:0] setting);
-    logic [127:0] header = '0;
-    header[127:124] = 4'd2;
-    header[31:0] = setting;
-    put_beat(0, header, 1'b0);
-    put_beat(0, {96'b0, crc_word(32'hffff_ffff, header)}, 1'b1);
-  endtask
-
-  // Sector 0 header of a single-plane SLC plane-page
-  function automatic logic [127:0] sector_header(input int die, input logic [15:0] wl, input logic [31:0] tag);
-    logic [127:0] header = '0;
-    header[127:124] = 4'd1;
-    header[95:64] = tag;
-    header[47:32] = wl;
-    header[3:0] = 4'(die);
-    return header;
-  endfunction
-
   // Data beats of one sector
   task automatic send_data(input int stream, input logic [15:0] wl, input logic [31:0] tag,
                            inout logic [31:0] crc);
@@ -199,25 +89,14 @@ module status_order_tb;
     put_beat(stream, {96'b0, crc}, 1'b1);
   endtask
 
-  // Unknown kind, ended by last on its second beat: one format error
-  task automatic send_bad_frame(input int stream);
-    put_beat(stream, {4'd3, 124'd0}, 1'b0);
-    put_beat(stream, '0, 1'b1);
-  endtask
+  // ------------------------------------------------------------ sub-runs
+  logic [63:0] expected[$];
+  string labels[$];
 
-  // ---------------------------------------------------------------- resets
-  task automatic reset_both();
+  task automatic start_run(input string name, input logic [31:0] setting = CONFIG);
+    run_name = name;
     monitor_on = 1'b0;
-    {hw_valid, rb_valid} = '0;
-    st_ready = 1'b1;
-    rst_n = 1'b0;
-    trst_n = 1'b0;
-    repeat (5) @(negedge tck);
-    trst_n = 1'b1;
-    @(negedge tck);
-    @(negedge clk);
-    rst_n = 1'b1;
-    repeat (8) @(negedge clk);
+    reset_both();
     for (int c = 0; c < 4; c++) begin
       taken[c] = 0;
       allowed[c] = 0;
@@ -226,12 +105,10 @@ module status_order_tb;
     foreach (trailer_edge[s]) trailer_edge[s].delete();
     beat_edge = '{-1, -1};
     reports.delete();
+    expected.delete();
+    labels.delete();
     monitor_on = 1'b1;
-  endtask
 
-  task automatic start_run(input string name, input logic [31:0] setting = CONFIG);
-    run_name = name;
-    reset_both();
     send_config(setting);
     repeat (20) @(negedge clk);
     if (reports.size() != 1 || reports[0][63:60] != 4'd6 || reports[0][31:0] != setting)
@@ -255,14 +132,40 @@ module status_order_tb;
     allowed[c] += count;
   endtask
 
+  // A unit whose last beat is held on channel c
+  task automatic send_held_unit(input int c, input int stream, input int die, input logic [15:0] wl,
+                                input logic [31:0] tag);
+    allowed[c] = PAGE_BEATS - 1;
+    send_unit(stream, die, wl, tag);
+    wait_held(c, PAGE_BEATS - 1);
+  endtask
+
   function automatic longint last_beat(input int c, input int page);
     return last_edge[c].size() > page ? last_edge[c][page] : -1;
   endfunction
 
+  function automatic longint last_trailer(input int stream);
+    return trailer_edge[stream].size() > 0 ? trailer_edge[stream][$] : -1;
+  endfunction
+
   // --------------------------------------------------------------- reports
-  task automatic collect(input int count);
+  task automatic expect_report(input logic [63:0] word, input string label);
+    expected.push_back(word);
+    labels.push_back(label);
+  endtask
+
+  // An intake that failed before the channel's last beat (delta below 0)
+  // reports ahead of the unit.
+  task automatic expect_in_order(input int delta, input logic [63:0] intake_report, input string intake_label,
+                                 input logic [63:0] unit_report, input string unit_label);
+    if (delta < 0) expect_report(intake_report, intake_label);
+    expect_report(unit_report, unit_label);
+    if (delta >= 0) expect_report(intake_report, intake_label);
+  endtask
+
+  task automatic collect();
     int cycles = 0;
-    while (reports.size() < count && cycles < TIMEOUT) begin
+    while (reports.size() < expected.size() && cycles < TIMEOUT) begin
       @(posedge clk);
       cycles++;
     end
@@ -271,7 +174,8 @@ module status_order_tb;
   endtask
 
   // Report list as labels, with repeats folded: "rb error x8, X, A, B"
-  function automatic string describe(input logic [63:0] words[$], input logic [63:0] known[$], input string labels[$]);
+  function automatic string describe(input logic [63:0] words[$], input logic [63:0] known[$],
+                                     input string known_labels[$]);
     string text = "";
     string previous = "";
     int repeats = 0;
@@ -279,7 +183,7 @@ module status_order_tb;
       string label = "";
       if (i < words.size()) begin
         label = $sformatf("%h", words[i]);
-        foreach (known[k]) if (known[k] === words[i]) label = labels[k];
+        foreach (known[k]) if (known[k] === words[i]) label = known_labels[k];
       end
       if (i > 0 && (label != previous || i == words.size())) begin
         text = {text, text == "" ? "" : ", ", previous, repeats > 1 ? $sformatf(" x%0d", repeats) : ""};
@@ -291,7 +195,7 @@ module status_order_tb;
     return text == "" ? "none" : text;
   endfunction
 
-  task automatic check_reports(input logic [63:0] expected[$], input string labels[$], output string seen);
+  task automatic check_reports(output string seen);
     bit order_ok = reports.size() == expected.size();
     seen = describe(reports, expected, labels);
     foreach (expected[i]) begin
@@ -327,8 +231,6 @@ module status_order_tb;
     int order[3] = '{0, 2, 1};
     logic [15:0] wl[3];
     logic [31:0] tag[3];
-    logic [63:0] expected[$];
-    string labels[$];
     string seen;
     longint t_first, t_second, t_third;
 
@@ -356,16 +258,15 @@ module status_order_tb;
 
     foreach (order[k]) begin
       int i = order[k];
-      expected.push_back(completion(streams[i], 4 * channels[i] + d % 4, wl[i], tag[i]));
-      labels.push_back($sformatf("ch%0d", channels[i]));
+      expect_report(completion(streams[i], 4 * channels[i] + d % 4, wl[i], tag[i]), $sformatf("ch%0d", channels[i]));
     end
-    collect(expected.size());
+    collect();
     t_first = last_beat(first, 0);
     t_second = last_beat(second, 0);
     t_third = last_beat(third, 0);
     if (t_first < 0 || t_second < 0 || t_third < 0 || t_third - t_first != 2 || t_second - t_third != d)
       fail($sformatf("%s: last beats at %0d, %0d, %0d, planned T - 2, T + %0d, T", run_name, t_first, t_second, t_third, d));
-    check_reports(expected, labels, seen);
+    check_reports(seen);
     $display("RUN %s: last beats ch%0d T-2, ch%0d T, ch%0d T+%0d (T = edge %0d); reports %s", run_name,
              first, third, second, t_second - t_third, t_third, seen);
   endtask
@@ -376,8 +277,6 @@ module status_order_tb;
   task automatic case_b(input int a, input int b);
     logic [15:0] wl[3];
     logic [31:0] tag[3];
-    logic [63:0] expected[$];
-    string labels[$];
     string seen;
     longint t_x, t_a, t_b;
 
@@ -412,24 +311,18 @@ module status_order_tb;
     repeat (100) @(negedge clk);
     st_ready = 1'b1;
 
-    repeat (QUEUE_DEPTH) begin
-      expected.push_back(format_error(1));
-      labels.push_back("rb error");
-    end
-    expected.push_back(completion(0, 4 * a, wl[0], tag[0]));
-    expected.push_back(completion(0, 4 * a + 1, wl[1], tag[1]));
-    expected.push_back(completion(0, 4 * b, wl[2], tag[2]));
-    labels.push_back("X");
-    labels.push_back("A");
-    labels.push_back("B");
-    collect(expected.size());
+    repeat (QUEUE_DEPTH) expect_report(format_error(1), "rb error");
+    expect_report(completion(0, 4 * a, wl[0], tag[0]), "X");
+    expect_report(completion(0, 4 * a + 1, wl[1], tag[1]), "A");
+    expect_report(completion(0, 4 * b, wl[2], tag[2]), "B");
+    collect();
     t_x = last_beat(a, 0);
     t_a = last_beat(a, 1);
     t_b = last_beat(b, 0);
     if (t_x < 0 || t_a < 0 || t_b < 0 || t_a - t_x != HELD_GAP || t_b - t_a != HELD_GAP)
       fail($sformatf("%s: last beats of X, A and B at %0d, %0d, %0d, planned %0d apart", run_name, t_x, t_a, t_b,
                      HELD_GAP));
-    check_reports(expected, labels, seen);
+    check_reports(seen);
     $display("RUN %s: last beats X at edge %0d, A %0d later, B %0d after A; reports %s", run_name, t_x,
              t_a - t_x, t_b - t_a, seen);
   endtask
@@ -440,8 +333,6 @@ module status_order_tb;
   task automatic case_c(input int a, input int b);
     logic [15:0] wl[2];
     logic [31:0] tag[2];
-    logic [63:0] expected[$];
-    string labels[$];
     string seen;
     int frames_sent = 0;
     longint t_held;
@@ -479,19 +370,14 @@ module status_order_tb;
     repeat (100) @(negedge clk);
     st_ready = 1'b1;
 
-    repeat (QUEUE_DEPTH + 1) begin
-      expected.push_back(format_error(0));
-      labels.push_back("host error");
-    end
-    expected.push_back(completion(1, 4 * a + 2, wl[0], tag[0]));
-    expected.push_back(completion(1, 4 * b + 3, wl[1], tag[1]));
-    labels.push_back("unit a");
-    labels.push_back("unit b");
-    collect(expected.size());
+    repeat (QUEUE_DEPTH + 1) expect_report(format_error(0), "host error");
+    expect_report(completion(1, 4 * a + 2, wl[0], tag[0]), "unit a");
+    expect_report(completion(1, 4 * b + 3, wl[1], tag[1]), "unit b");
+    collect();
     if (last_beat(a, 0) < 0 || last_beat(b, 0) - last_beat(a, 0) != 100)
       fail($sformatf("%s: last beats of units a and b at %0d and %0d, planned 100 apart", run_name, last_beat(a, 0),
                      last_beat(b, 0)));
-    check_reports(expected, labels, seen);
+    check_reports(seen);
     $display("RUN %s: ninth host frame in by edge %0d, last beats a at %0d, b %0d later; reports %s", run_name,
              t_held, last_beat(a, 0), last_beat(b, 0) - last_beat(a, 0), seen);
   endtask
@@ -536,18 +422,32 @@ module status_order_tb;
   endtask
 
   // Keep st_ready low until 50 cycles after the later of two edges.
-  task automatic open_port(input longint later);
+  task automatic open_port(input longint first, input longint second);
+    longint later = first > second ? first : second;
     while (edge_count < later + 50) @(posedge clk);
     @(negedge clk);
     if (st_valid !== 1'b1) fail({run_name, ": no report waits at the port"});
     st_ready = 1'b1;
   endtask
 
+  // Collect the reports, then check that the intake's failing beat (a
+  // trailer or a header) was taken delta edges after channel c's last beat.
+  task automatic check_landing(input int c, input int stream, input string beat, input longint t_last,
+                               input longint t_fail, input int delta);
+    string seen;
+    collect();
+    if (t_last < 0 || t_fail < 0 || t_fail - t_last != delta)
+      fail($sformatf("%s: last beat at %0d and %s %s at %0d, planned %0d apart", run_name, t_last,
+                     stream_name(stream), beat, t_fail, delta));
+    check_reports(seen);
+    $display("RUN %s: ch%0d last beat at edge %0d, %s %s at edge %0d (delta %0d); reports %s", run_name, c,
+             t_last, stream_name(stream), beat, t_fail, t_fail - t_last, seen);
+  endtask
+
   // A unit from the other stream leaves channel c with its last beat at edge
   // L, and a plane-page on this stream fails its CRC at its trailer, taken at
   // edge L + delta.
   task automatic case_d(input int stream, input int c, input int delta, input bit held);
-    string names[2] = '{"host", "rb"};
     int die_unit = 4 * c + 1;
     int die_bad = 4 * ((c + 1) % 4) + 2;
     logic [15:0] wl[2];
@@ -555,19 +455,14 @@ module status_order_tb;
     logic [31:0] crc;
     logic [127:0] trailer[2] = '{default: '0};
     int offset[3] = '{0, NONE, NONE};
-    logic [63:0] expected[$];
-    string labels[$];
-    string seen;
     longint t_last, t_fail;
 
-    start_run($sformatf("D %s delta %0d port %s", names[stream], delta, held ? "held" : "open"));
+    start_run($sformatf("D %s delta %0d port %s", stream_name(stream), delta, port_state(held)));
     foreach (wl[i]) begin
       wl[i] = 16'h4d00 + 16'(16 * stream + 2 * (delta + 4) + i);
       tag[i] = {8'hd0, 8'(stream), 8'(delta), 8'(i)};
     end
-    allowed[c] = PAGE_BEATS - 1;
-    send_unit(1 - stream, die_unit, wl[0], tag[0]);
-    wait_held(c, PAGE_BEATS - 1);
+    send_held_unit(c, 1 - stream, die_unit, wl[0], tag[0]);
 
     // A header raised on the rising edge where wait_held returns goes in
     // twice, so it waits for the falling edge like every other beat.
@@ -580,26 +475,12 @@ module status_order_tb;
     offset[1 + stream] = delta;
     land(c, offset, trailer);
     t_last = last_beat(c, 0);
-    t_fail = trailer_edge[stream].size() > 0 ? trailer_edge[stream][$] : -1;
-    if (held) open_port(t_last > t_fail ? t_last : t_fail);
+    t_fail = last_trailer(stream);
+    if (held) open_port(t_last, t_fail);
 
-    if (delta < 0) begin
-      expected.push_back(crc_error(stream, die_bad, wl[1]));
-      labels.push_back($sformatf("%s CRC", names[stream]));
-    end
-    expected.push_back(completion(1 - stream, die_unit, wl[0], tag[0]));
-    labels.push_back($sformatf("ch%0d", c));
-    if (delta >= 0) begin
-      expected.push_back(crc_error(stream, die_bad, wl[1]));
-      labels.push_back($sformatf("%s CRC", names[stream]));
-    end
-    collect(expected.size());
-    if (t_last < 0 || t_fail < 0 || t_fail - t_last != delta)
-      fail($sformatf("%s: last beat at %0d and %s trailer at %0d, planned %0d apart", run_name, t_last,
-                     names[stream], t_fail, delta));
-    check_reports(expected, labels, seen);
-    $display("RUN %s: ch%0d last beat at edge %0d, %s trailer at edge %0d (delta %0d); reports %s", run_name, c,
-             t_last, names[stream], t_fail, t_fail - t_last, seen);
+    expect_in_order(delta, crc_error(stream, die_bad, wl[1]), {stream_name(stream), " CRC"},
+                    completion(1 - stream, die_unit, wl[0], tag[0]), $sformatf("ch%0d", c));
+    check_landing(c, stream, "trailer", t_last, t_fail, delta);
   endtask
 
   // Both intakes fail a plane-page by its trailer, the read-back's `lead`
@@ -611,8 +492,6 @@ module status_order_tb;
     logic [31:0] crc[2];
     logic [127:0] trailer[2];
     int offset[3] = '{NONE, 0, -lead};
-    logic [63:0] expected[$];
-    string labels[$];
     string seen;
     longint t_host, t_rb;
 
@@ -629,19 +508,18 @@ module status_order_tb;
     repeat (20) @(negedge clk);
 
     land(0, offset, trailer);
-    t_host = trailer_edge[0].size() > 0 ? trailer_edge[0][$] : -1;
-    t_rb = trailer_edge[1].size() > 0 ? trailer_edge[1][$] : -1;
+    t_host = last_trailer(0);
+    t_rb = last_trailer(1);
 
     for (int k = 0; k < 2; k++) begin
       int stream = lead > 0 ? 1 - k : k;
-      expected.push_back(crc_error(stream, die[stream], wl[stream]));
-      labels.push_back(stream == 0 ? "host CRC" : "rb CRC");
+      expect_report(crc_error(stream, die[stream], wl[stream]), {stream_name(stream), " CRC"});
     end
-    collect(expected.size());
+    collect();
     if (t_host < 0 || t_rb < 0 || t_host - t_rb != lead)
       fail($sformatf("%s: host trailer at %0d and rb trailer at %0d, planned %0d apart", run_name, t_host, t_rb,
                      lead));
-    check_reports(expected, labels, seen);
+    check_reports(seen);
     $display("RUN %s: host trailer at edge %0d, rb trailer at edge %0d; reports %s", run_name, t_host, t_rb, seen);
   endtask
 
@@ -652,7 +530,6 @@ module status_order_tb;
   string first_seen[string];   // first report of each sub-run, by delta
 
   task automatic case_e(input int stream, input int c, input int delta, input bit held, input bit die_fault);
-    string names[2] = '{"host", "rb"};
     string fault = die_fault ? "die" : "format";
     int die_unit = 4 * c + 1;
     int die_bad = 4 * ((c + 1) % 4) + 2;
@@ -663,21 +540,16 @@ module status_order_tb;
     logic [127:0] header[2] = '{default: '0};
     int offset[3] = '{0, NONE, NONE};
     logic [63:0] intake_report, unit_report;
-    string intake_label, unit_label, first, key;
-    logic [63:0] expected[$];
-    string labels[$];
-    string seen;
+    string first, key;
     longint t_last, t_fail;
 
     if (die_fault) setting[16 + die_bad] = 1'b0;
-    start_run($sformatf("E %s %s delta %0d port %s", names[stream], fault, delta, held ? "held" : "open"), setting);
+    start_run($sformatf("E %s %s delta %0d port %s", stream_name(stream), fault, delta, port_state(held)), setting);
     foreach (wl[i]) begin
       wl[i] = 16'h5e00 + 16'(32 * die_fault + 16 * stream + 2 * (delta + 4) + i);
       tag[i] = {8'he0, 8'(2 * die_fault + stream), 8'(delta), 8'(i)};
     end
-    allowed[c] = PAGE_BEATS - 1;
-    send_unit(1 - stream, die_unit, wl[0], tag[0]);
-    wait_held(c, PAGE_BEATS - 1);
+    send_held_unit(c, 1 - stream, die_unit, wl[0], tag[0]);
     repeat (20) @(negedge clk);
 
     header[stream] = die_fault ? sector_header(die_bad, wl[1], tag[1]) : {4'd3, 124'd0};
@@ -697,33 +569,16 @@ module status_order_tb;
     end else begin
       put_beat(stream, '0, 1'b1);
     end
-    if (held) open_port(t_last > t_fail ? t_last : t_fail);
+    if (held) open_port(t_last, t_fail);
 
     intake_report = die_fault ? die_error(stream, die_bad, wl[1]) : format_error(stream);
-    intake_label = {names[stream], " ", fault};
     unit_report = completion(1 - stream, die_unit, wl[0], tag[0]);
-    unit_label = $sformatf("ch%0d", c);
-    if (delta < 0) begin
-      expected.push_back(intake_report);
-      labels.push_back(intake_label);
-    end
-    expected.push_back(unit_report);
-    labels.push_back(unit_label);
-    if (delta >= 0) begin
-      expected.push_back(intake_report);
-      labels.push_back(intake_label);
-    end
-    collect(expected.size());
-    if (t_last < 0 || t_fail < 0 || t_fail - t_last != delta)
-      fail($sformatf("%s: last beat at %0d and %s header at %0d, planned %0d apart", run_name, t_last,
-                     names[stream], t_fail, delta));
-    check_reports(expected, labels, seen);
-    $display("RUN %s: ch%0d last beat at edge %0d, %s header at edge %0d (delta %0d); reports %s", run_name, c,
-             t_last, names[stream], t_fail, t_fail - t_last, seen);
+    expect_in_order(delta, intake_report, {stream_name(stream), " ", fault}, unit_report, $sformatf("ch%0d", c));
+    check_landing(c, stream, "header", t_last, t_fail, delta);
 
     first = reports.size() == 0 ? "none" : reports[0] === intake_report ? "intake"
           : reports[0] === unit_report ? "channel" : "other";
-    key = $sformatf("%s %s port %s", names[stream], fault, held ? "held" : "open");
+    key = $sformatf("%s %s port %s", stream_name(stream), fault, port_state(held));
     first_seen[key] = {first_seen.exists(key) ? {first_seen[key], ", "} : "", $sformatf("%0d %s", delta, first)};
   endtask
 
@@ -746,8 +601,6 @@ module status_order_tb;
     for (int delta = -2; delta <= 2; delta++)
       for (int held = 0; held < 2; held++) case_e(0, (delta + 4) % 4, delta, held, 1'b1);
     foreach (first_seen[key]) $display("RUN E %s, first report by delta: %s", key, first_seen[key]);
-    if (errors > 0) $display("BENCH FAIL: %0d errors, first: %s", errors, first_error);
-    else $display("BENCH PASS");
-    $finish;
+    finish_bench();
   end
 endmodule
