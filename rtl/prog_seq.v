@@ -348,18 +348,29 @@ module prog_seq (
   wire [1:0]  chosen = order[1:0];
   wire        take = (cp_state == CP_IDLE) & found;
 
+  // places of this cycle's completions, after this cycle's take
+  wire [15:0] order_kept = take ? {2'b00, order[15:2]} : order;
+  wire [3:0]  place0 = order_count - {3'd0, take};
+  wire [3:0]  place1 = place0 + {3'd0, page_done[0]};
+  wire [3:0]  place2 = place1 + {3'd0, page_done[1]};
+  wire [3:0]  place3 = place2 + {3'd0, page_done[2]};
+  wire [3:0]  order_fill = place3 + {3'd0, page_done[3]};
+
   reg [15:0] order_next;
-  reg [3:0]  order_fill;
-  integer    k;
+  integer    j;
 
   always @* begin
-    order_next = take ? {2'b00, order[15:2]} : order;
-    order_fill = order_count - {3'd0, take};
-    for (k = 0; k < 4; k = k + 1) begin
-      if (page_done[k]) begin
-        order_next[2*order_fill[2:0] +: 2] = k[1:0];
-        order_fill = order_fill + 4'd1;
-      end
+    for (j = 0; j < 8; j = j + 1) begin
+      if (page_done[0] && place0 == j[3:0])
+        order_next[2*j +: 2] = 2'd0;
+      else if (page_done[1] && place1 == j[3:0])
+        order_next[2*j +: 2] = 2'd1;
+      else if (page_done[2] && place2 == j[3:0])
+        order_next[2*j +: 2] = 2'd2;
+      else if (page_done[3] && place3 == j[3:0])
+        order_next[2*j +: 2] = 2'd3;
+      else
+        order_next[2*j +: 2] = order_kept[2*j +: 2];
     end
   end
 
