@@ -98,12 +98,13 @@ module cfg_status (
   wire [3:0] seq_before_host = seq_wait + (host_early ? 4'd0 : {1'd0, seq_arise});
   wire [3:0] seq_before_rb = seq_wait + (rb_early ? 4'd0 : {1'd0, seq_arise});
   wire       host_clear = host_seen ? (host_after == 4'd0) : (seq_before_host == 4'd0);
-  wire       rb_clear = rb_seen ? (rb_after == 4'd0) : (seq_before_rb == 4'd0);
+  wire       rb_clear = rb_seen ? (rb_after == 4'd0) : rb_early & (seq_before_rb == 4'd0);
   wire       seq_none = (seq_wait == 4'd0) & (seq_arise == 3'd0);
 
   // A new host report is older than a waiting read-back one only when it is early and that
   // one was offered a cycle ago and is not, since both then arose in one cycle. A new
-  // read-back report is never older than a waiting host one.
+  // read-back report is never older than a waiting host one. So that such a host report can
+  // still go first, a read-back report that is not early waits at least one cycle.
   reg host_older;
 
   always @* begin
