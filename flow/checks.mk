@@ -153,12 +153,11 @@ test-bist-pause:
 	if [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then echo "test-bist-pause: pass"; \
 	else echo "test-bist-pause: FAIL, see $$log"; exit 1; fi
 
-# Status reports from the sequencer and both intakes, in the order they arose:
-# completions a few cycles apart on three channels, completions held behind a
-# full queue, an intake's report held for room, a completion within four
-# cycles of an intake's failing trailer or first header, and two failing
-# trailers at most a cycle apart. STATUS_ORDER_RTL can point at another copy
-# of the RTL.
+# Status reports from the sequencer and both intakes in the order they arose:
+# completions a few cycles apart, reports of either intake held behind a full
+# queue, and completions and intake faults (failing trailers and first
+# headers) within four cycles of each other, with the queue full and empty.
+# STATUS_ORDER_RTL can point at another copy of the RTL.
 STATUS_ORDER_DIR ?= $(FLOW_BUILD)/status_order
 STATUS_ORDER_RTL ?= rtl
 STATUS_ORDER_MODELS = $(BIST_PAUSE_MODELS)

@@ -19,6 +19,23 @@ module status_order_tb;
     return stream == 0 ? "host" : "rb";
   endfunction
 
+  // Failing frames on one stream, each taken in turn, within the time-out
+  task automatic send_bad_frames(input int stream, input int count);
+    int frames_sent = 0;
+    fork
+      repeat (count) begin
+        send_bad_frame(stream);
+        frames_sent++;
+      end
+      repeat (TIMEOUT) @(posedge clk);
+    join_any
+    disable fork;
+    {hw_valid, hw_data, hw_last} = '0;
+    {rb_valid, rb_data, rb_last} = '0;
+    if (frames_sent != count)
+      fail($sformatf("%s: %s stream took only %0d of %0d frames", run_name, stream_name(stream), frames_sent, count));
+  endtask
+
   function automatic string port_state(input bit held);
     return held ? "held" : "open";
   endfunction
@@ -327,41 +344,32 @@ module status_order_tb;
              t_a - t_x, t_b - t_a, seen);
   endtask
 
-  // ---------------------------------------------------------------- case C
-  // Nine host errors with st_ready low: eight fill the queue and the ninth
-  // waits in the host intake. Units on a and b complete long after it.
-  task automatic case_c(input int a, input int b);
+  // ------------------------------------------------------------ cases C, F
+  // Nine errors on one stream with st_ready low: eight fill the queue and the
+  // ninth waits in its intake. Units from the other stream complete on a and b
+  // long after it. Case C has the errors on the host stream, F on the
+  // read-back stream.
+  task automatic case_c(input int stream, input int a, input int b);
     logic [15:0] wl[2];
     logic [31:0] tag[2];
     string seen;
-    int frames_sent = 0;
     longint t_held;
 
-    start_run($sformatf("C a %0d b %0d", a, b));
+    start_run($sformatf("%s a %0d b %0d", stream == 0 ? "C" : "F", a, b));
     foreach (wl[i]) begin
-      wl[i] = 16'h3c00 + 16'(16 * a + 4 * b + i);
-      tag[i] = {8'hc0, 8'(a), 8'(b), 8'(i)};
+      wl[i] = (stream == 0 ? 16'h3c00 : 16'h3f00) + 16'(16 * a + 4 * b + i);
+      tag[i] = {stream == 0 ? 8'hc0 : 8'hf0, 8'(a), 8'(b), 8'(i)};
     end
     allowed[a] = PAGE_BEATS - 1;
     allowed[b] = PAGE_BEATS - 1;
-    send_unit(1, 4 * a + 2, wl[0], tag[0]);
-    send_unit(1, 4 * b + 3, wl[1], tag[1]);
+    send_unit(1 - stream, 4 * a + 2, wl[0], tag[0]);
+    send_unit(1 - stream, 4 * b + 3, wl[1], tag[1]);
     wait_held(a, PAGE_BEATS - 1);
     wait_held(b, PAGE_BEATS - 1);
 
     st_ready = 1'b0;
-    fork
-      repeat (QUEUE_DEPTH + 1) begin
-        send_bad_frame(0);
-        frames_sent++;
-      end
-      repeat (TIMEOUT) @(posedge clk);
-    join_any
-    disable fork;
-    {hw_valid, hw_data, hw_last} = '0;
+    send_bad_frames(stream, QUEUE_DEPTH + 1);
     t_held = edge_count;
-    if (frames_sent != QUEUE_DEPTH + 1)
-      fail($sformatf("%s: host stream took only %0d of %0d frames", run_name, frames_sent, QUEUE_DEPTH + 1));
 
     repeat (INTAKE_LEAD) @(posedge clk);
     release_beats(a, 1);
@@ -370,16 +378,16 @@ module status_order_tb;
     repeat (100) @(negedge clk);
     st_ready = 1'b1;
 
-    repeat (QUEUE_DEPTH + 1) expect_report(format_error(0), "host error");
-    expect_report(completion(1, 4 * a + 2, wl[0], tag[0]), "unit a");
-    expect_report(completion(1, 4 * b + 3, wl[1], tag[1]), "unit b");
+    repeat (QUEUE_DEPTH + 1) expect_report(format_error(stream), {stream_name(stream), " error"});
+    expect_report(completion(1 - stream, 4 * a + 2, wl[0], tag[0]), "unit a");
+    expect_report(completion(1 - stream, 4 * b + 3, wl[1], tag[1]), "unit b");
     collect();
     if (last_beat(a, 0) < 0 || last_beat(b, 0) - last_beat(a, 0) != 100)
       fail($sformatf("%s: last beats of units a and b at %0d and %0d, planned 100 apart", run_name, last_beat(a, 0),
                      last_beat(b, 0)));
     check_reports(seen);
-    $display("RUN %s: ninth host frame in by edge %0d, last beats a at %0d, b %0d later; reports %s", run_name,
-             t_held, last_beat(a, 0), last_beat(b, 0) - last_beat(a, 0), seen);
+    $display("RUN %s: ninth %s frame in by edge %0d, last beats a at %0d, b %0d later; reports %s", run_name,
+             stream_name(stream), t_held, last_beat(a, 0), last_beat(b, 0) - last_beat(a, 0), seen);
   endtask
 
   // ---------------------------------------------------------------- case D
@@ -582,6 +590,113 @@ module status_order_tb;
     first_seen[key] = {first_seen.exists(key) ? {first_seen[key], ", "} : "", $sformatf("%0d %s", delta, first)};
   endtask
 
+  // ------------------------------------------------------------ cases G, H
+  // Host errors that fill the queue while st_ready is low
+  task automatic fill_queue();
+    send_bad_frames(0, QUEUE_DEPTH);
+  endtask
+
+  // Format error of a sector header with last
+  function automatic logic [63:0] header_error(input int stream, input int die, input logic [15:0] wl);
+    return {4'd3, 1'(stream), 4'(die), 2'd0, 2'd0, 1'b0, 2'd0, wl, 32'd0};
+  endfunction
+
+  // Channel c takes a unit's last beat and each intake takes a failing beat,
+  // at edges P + 5 + offset as in land (NONE leaves an event out). A failing
+  // beat is a CRC trailer or, with header set, a first header with last,
+  // whose fault is found a cycle after the beat. The reports must leave in
+  // the order of the edges, the channel's, the host's and the read-back's
+  // within one edge. In case G the queue is full, so every report waits for
+  // room. In case H st_ready stays high and the queue is empty, so nothing
+  // waits for room.
+  task automatic case_g(input bit full, input int offset[3], input bit header[2]);
+    int c = 0;
+    int die[3] = '{1, 6, 11};
+    string name[3];
+    string label[3];
+    logic [63:0] report[3];
+    logic [15:0] wl[3];
+    logic [31:0] tag[3];
+    logic [31:0] crc[2];
+    logic [127:0] beat[2] = '{default: '0};
+    longint t_event[3];
+    longint base, latest;
+    int order[$];
+    string plan = "";
+    string edges = "";
+    string seen;
+
+    // events in the order their reports must leave
+    for (int e = 0; e < 3; e++) if (offset[e] != NONE) order.push_back(e);
+    order.sort(e) with (4 * offset[e] + e);
+    name[0] = $sformatf("ch%0d", c);
+    for (int s = 0; s < 2; s++) name[1 + s] = {stream_name(s), header[s] ? " header" : " trailer"};
+    foreach (order[k]) plan = {plan, k == 0 ? "" : ", ", $sformatf("%s %0d", name[order[k]], offset[order[k]])};
+
+    start_run({full ? "G " : "H ", plan});
+    foreach (wl[e]) begin
+      wl[e] = (full ? 16'h6700 : 16'h6800) + 16'(e);
+      tag[e] = {full ? 8'h70 : 8'h80, 24'(e)};
+    end
+    report[0] = completion(1, die[0], wl[0], tag[0]);
+    label[0] = name[0];
+    for (int s = 0; s < 2; s++) begin
+      report[1 + s] = header[s] ? header_error(s, die[1 + s], wl[1 + s]) : crc_error(s, die[1 + s], wl[1 + s]);
+      label[1 + s] = {stream_name(s), header[s] ? " format" : " CRC"};
+    end
+
+    if (offset[0] != NONE) send_held_unit(c, 1, die[0], wl[0], tag[0]);
+    @(negedge clk);
+    if (full) begin
+      st_ready = 1'b0;
+      fill_queue();
+      repeat (50) @(negedge clk);
+      if (st_valid !== 1'b1) fail({run_name, ": no report waits in the queue"});
+    end
+
+    // bodies of the plane-pages that fail by their trailers
+    fork
+      if (offset[1] != NONE && !header[0]) send_body(0, die[1], wl[1], tag[1], crc[0]);
+      if (offset[2] != NONE && !header[1]) send_body(1, die[2], wl[2], tag[2], crc[1]);
+    join
+    for (int s = 0; s < 2; s++)
+      beat[s] = header[s] ? sector_header(die[1 + s], wl[1 + s], tag[1 + s]) : {96'b0, crc[s] ^ 32'h1};
+    repeat (20) @(negedge clk);
+    if (!full && st_valid !== 1'b0) fail({run_name, ": the queue is not empty"});
+
+    land(c, offset, beat);
+    t_event = '{last_beat(c, 0), beat_edge[0], beat_edge[1]};
+    base = t_event[order[0]] - offset[order[0]];
+    latest = 0;
+    foreach (order[k]) begin
+      int e = order[k];
+      if (t_event[e] - base != offset[e])
+        fail($sformatf("%s: %s at edge %0d, planned %0d edges after %s", run_name, name[e], t_event[e],
+                       offset[e] - offset[order[0]], name[order[0]]));
+      if (t_event[e] > latest) latest = t_event[e];
+      edges = {edges, k == 0 ? "" : ", ", $sformatf("%s %0d", name[e], t_event[e])};
+    end
+    if (full) begin
+      open_port(latest, latest);
+      repeat (QUEUE_DEPTH) expect_report(format_error(0), "host error");
+    end
+    foreach (order[k]) expect_report(report[order[k]], label[order[k]]);
+    collect();
+    check_reports(seen);
+    $display("RUN %s: edges %s; reports %s", run_name, edges, seen);
+  endtask
+
+  // close-range runs of case G or H
+  task automatic close_pairings(input bit full);
+    // both intakes within two cycles, by trailer or first header
+    for (int kinds = 0; kinds < 4; kinds++)
+      for (int lead = -2; lead <= 2; lead++) case_g(full, '{NONE, 0, lead}, '{kinds[0], kinds[1]});
+
+    // a completion among them
+    for (int kinds = 0; kinds < 4; kinds++)
+      for (int unit = -2; unit <= 2; unit++) case_g(full, '{unit, 0, 0}, '{kinds[0], kinds[1]});
+  endtask
+
   initial begin
     void'($urandom(5));
     for (int rotation = 0; rotation < 4; rotation++)
@@ -589,7 +704,9 @@ module status_order_tb;
     for (int a = 0; a < 4; a++)
       for (int b = 0; b < 4; b++) if (a != b) case_b(a, b);
     for (int a = 0; a < 4; a++)
-      for (int b = 0; b < 4; b++) if (a != b) case_c(a, b);
+      for (int b = 0; b < 4; b++) if (a != b) case_c(0, a, b);
+    for (int a = 0; a < 4; a++)
+      for (int b = 0; b < 4; b++) if (a != b) case_c(1, a, b);
     for (int stream = 0; stream < 2; stream++)
       for (int delta = -4; delta <= 4; delta++)
         for (int held = 0; held < 2; held++) case_d(stream, (delta + 4) % 4, delta, held);
@@ -601,6 +718,15 @@ module status_order_tb;
     for (int delta = -2; delta <= 2; delta++)
       for (int held = 0; held < 2; held++) case_e(0, (delta + 4) % 4, delta, held, 1'b1);
     foreach (first_seen[key]) $display("RUN E %s, first report by delta: %s", key, first_seen[key]);
+
+    // intakes and a completion far apart
+    case_g(1'b1, '{100, 0, 50}, '{0, 0});
+    case_g(1'b1, '{100, 50, 0}, '{0, 0});
+    case_g(1'b1, '{0, 50, 100}, '{0, 0});
+    case_g(1'b1, '{50, NONE, 0}, '{0, 0});
+
+    close_pairings(1'b1);
+    close_pairings(1'b0);
     finish_bench();
   end
 endmodule
