@@ -626,9 +626,10 @@ module status_order_tb;
     string edges = "";
     string seen;
 
-    // events in the order their reports must leave
+    // Events in the order their reports must leave. The sort key is kept
+    // positive, since one simulator sorts a negative key as unsigned.
     for (int e = 0; e < 3; e++) if (offset[e] != NONE) order.push_back(e);
-    order.sort(e) with (4 * offset[e] + e);
+    order.sort(e) with (4 * (offset[e] + NONE) + e);
     name[0] = $sformatf("ch%0d", c);
     for (int s = 0; s < 2; s++) name[1 + s] = {stream_name(s), header[s] ? " header" : " trailer"};
     foreach (order[k]) plan = {plan, k == 0 ? "" : ", ", $sformatf("%s %0d", name[order[k]], offset[order[k]])};
