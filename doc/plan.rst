@@ -42,13 +42,13 @@ Units
      - free slots, owner, channel cap of two, grants in turn
    * - program sequencer
      - ``prog_seq``
-     - per-channel queues, read issue under credits, completions
+     - per-channel queues, read issue under credits, completions in the order they left the channels
    * - channel ports, four
      - ``chan_port``, ``crc32_32``
      - word FIFO, gearbox, CRC regeneration, identity queue, port registers
    * - configuration and status
      - ``cfg_status``
-     - settings, idle check, status queue of eight, report format
+     - settings, idle check, status queue of eight in the order the reports arose, report format
    * - memory BIST
      - ``mbist_ctrl``, ``mbist_tdr``
      - march C- on all 26 macros; the test data register on tck
