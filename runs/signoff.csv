@@ -9,16 +9,16 @@ pag-virus,bench_first_beat_latency_cycles,12
 pag-virus,bench_page_drain_cycles,4096
 pag-virus,bench_virus_end_ns,15079.7
 pag-virus,bench_virus_start_ns,899.7
-pag-virus,cell_area_um2,13055
+pag-virus,cell_area_um2,13189.6
 pag-virus,core_area_um2,77083.9
 pag-virus,die_area_um2,79550.6
 pag-virus,excepted_endpoints,432
 pag-virus,exceptions,18
-pag-virus,hold_slack_ns,0.007273
+pag-virus,hold_slack_ns,0.003556
 pag-virus,max_delays_ns,10.709
 pag-virus,period_ns,0.709
-pag-virus,power_mw,76.743
-pag-virus,setup_slack_ns,0.015896
-pag-virus,synth_cells,65177
-pag-virus,timed_endpoints,124773
-pag-virus,wire_length_um,972228
+pag-virus,power_mw,78.3135
+pag-virus,setup_slack_ns,0.024843
+pag-virus,synth_cells,66892
+pag-virus,timed_endpoints,125007
+pag-virus,wire_length_um,967430
