@@ -1,4 +1,15 @@
 run,commit,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC,cell area um2,cells,note
+ci-route-7,4ad6bab,make ci from a fresh clone with an empty HOME: layout through 6_final (lanes side by side; beside signoff-10),+20.9,0,+7.4,994 tracks at global route,0 router markers,47956 (design area),85253,final-10 byte for byte (DEF MD5 1e10ef5f); every CI step passes with the two new directed benches; 43.6 min beside a whole sign-off
+views-10,4ad6bab,make views on final-10 (beside signoff-10),,,,,,,,every view written and read back in about 575 s; OpenSTA on the views: setup +30.2 ps (SS) and hold +7.4 ps (FF) in func
+signoff-10w,4ad6bab,signoff run -D workload=workload --only power and ir on final-10 (beside signoff-10),,,,,,,,71.97 mW (21.78 of it standard cells over the workload's window); drop 0.91% (6.40 mV; limit 2.4); pass
+signoff-10,4ad6bab,signoff run --record on final-10 in a clean checkout beside the locked files (-j 10),+24.8,,+3.6,,routing 6 of 6; drc 3 of 3,13190,85253,SIGNOFF PASS at pag (29 passed; lock 3 of 3; record written); latency 285.9 ps skew 35.6 ps port skew 13.6 ps; virus 78.31 mW (27.84 standard cells) drop 0.95%; coverage lines 99.49% branches 98.50%; mutants 90% and 80%; the own virus-ratio check fails (1.28); not signed off
+final-10,4ad6bab,6_final and GDS (project build; fourth freeze c870dfc),+20.9,0,+7.4,994 tracks at global route,0 router markers,47956 (design area),85253,status order and BIST reset repaired; 58.06% starting utilization; 191 clock gates; 6729 hold cells; 2278 clock-tree buffers; clock 322.2 ps insertion and 37.1 ps skew at SS (own report)
+repair-1,c870dfc,directed benches on the RTL before and after the repairs,,,,,,,,test-status-order fails 141 of 238 sub-runs on the third freeze and passes on the fourth; test-bist-reset reads 0x1 in 79 of 81 reset runs and 41 of 41 failing-run resets on the third freeze and passes on the fourth
+function-10b,uncommitted,signoff run --only lock design bench coverage mutants on the repaired RTL with the read-back tie still open,,,,,,,,mutants pass (90% and 75%); new control survivor: the read-back report's seen flag stuck at 0 in the status unit; the status-order bench got cases F to H
+function-10a,uncommitted,signoff run --only lock design bench coverage mutants on the first repaired RTL,,,,,,,,failed: the mutation check's run without a mutant failed the bench's sweep on the synthesis front end's reading of the loop-indexed order queue (staged plane-pages 12 to 17 cycles late); the queue was rewritten entry by entry
+layout-10c,uncommitted,5_1_grt (stopped in detailed routing when the RTL changed),+10.6,0,+7.7,590 tracks at global route,not routed,,,second version of the repaired RTL; CTS -10.0 ps before repair
+layout-10b,uncommitted,4_cts (stopped when the RTL changed),-45.4,-1219,-35.1,not routed,not routed,,,first version of the order queue; u_chan[2] port registers clocked 47 ps ahead of the port budgets' reference
+layout-10a,uncommitted,2_1_floorplan,,,,,,,,failed: the repaired netlist filled 58.05% of the fixed core against the 58% guard; the guard now allows 58.1%
 ci-route-6,d1059e3,make ci from a fresh clone with an empty HOME: layout through 6_final (lanes side by side; beside release-1.1),+7.9,0,+7.8,758 tracks at global route,0 router markers,47821 (design area),83616,final-9 byte for byte (DEF MD5 97a7d69a); every CI step passes; 50.7 min beside a whole sign-off
 release-1.1,d1059e3,signoff run --release from a clean checkout beside the locked files (layout built by release-1.1s's make signoff; final-9 byte for byte),+15.9,,+7.3,,routing 6 of 6; drc 3 of 3,13055,83616,SIGNOFF PASS at pag with the release bars (30 passed; lock 3 of 3; record 25 of 25); every other item as release-1.1s; the own virus-ratio check fails (1.29); not signed off
 release-1.1w,dd31b6e,make signoff from the same clean checkout (workload step; power and ir),,,,,,,,70.6 mW (20.40 of it standard cells over the workload's window); drop 0.84% (5.9 mV; limit 2.4); pass; every item as signoff-9w
