@@ -3,12 +3,12 @@ Integration notes
 
 `pag` is delivered as one hard block: a flat ASAP7 layout with 26 SRAM macros, a power grid on M8 and M9 that takes its supply from the chip's bumps directly above it, and a 40 x 40 um keep-out in its south-east corner for the chip's process and thermal monitor. Streams enter on the west edge, the four channel ports leave on the east edge, and the clocks, resets, TAP and scan ports sit on the north edge. The south edge has no pins.
 
-These notes are for placing the block in the chip, and describe release 1.1 (commit d1059e3). Its release run release-1.1 rebuilt layout final-9 byte for byte from a clean checkout, signed it off on the power virus (release-1.1s, which wrote the sign-off record) and on the sustained workload (release-1.1w), and signed it off again with the release bars (release-1.1). The figures below name these runs. Every view, table and picture here is made by script from the final database and from sign-off's results. The sign-off passes all 28 checks that apply to the block, the lock check as well in the release run, and the workload run passes its power and drop checks. One requirement that sign-off does not check is still open, and it is listed at the end, with what changed from release 1.0.
+These notes are for placing the block in the chip. They describe the current design at commit 4ad6bab (layout final-10), which is not a release. Its RTL is the fourth freeze (commit c870dfc), which the flow at commit 4ad6bab laid out again as final-10. That layout was signed off on the power virus in run signoff-10 and on the sustained workload in run signoff-10w, and its hand-off views were written in run views-10. Release 1.1 (commit d1059e3, layout final-9) remains the last release. The figures below name the run they come from. Every view, table and picture here is made by script from the final database and from sign-off's results. Sign-off passes all 29 checks that apply to the block, the lock check among them (signoff-10). The frozen, antenna, levels and faults checks do not apply, and neither does the record check, since the run wrote the record instead of comparing with it. The workload run passes its power and drop checks. One requirement that sign-off does not check is still open, and it is listed at the end, with what changed from release 1.1.
 
 Views
 -----
 
-``make views`` writes the views from the final routed database into ``build/views`` (``VIEWS_BUILD`` sets the folder, ``VIEWS_FROM`` the folder of the final database, by default the flow's). Each view is made by the place-and-route tool in a session of its own, one session at a time and on four threads, and the target passes only when every view has been read back by the open tools. On final-7 the whole target took 676 s (about 11 minutes), of which the read-back took 528 s, and no session used more than 1.8 GB. In release-1.1 it took 581 s on final-9, beside the sign-off.
+``make views`` writes the views from the final routed database into ``build/views`` (``VIEWS_BUILD`` sets the folder, ``VIEWS_FROM`` the folder of the final database, by default the flow's). Each view is made by the place-and-route tool in a session of its own, one session at a time and on four threads, and the target passes only when every view has been read back by the open tools. On final-10 the whole target took about 575 s (views-10, beside the sign-off), of which the read-back took about 440 s.
 
 .. list-table::
    :header-rows: 1
@@ -43,11 +43,11 @@ A few things about the views are worth knowing before they are used.
 
 - The grid stage makes a port of every bump (``VDD_bump_0`` and so on). The views are written with one pin a net, so the abstract, the power netlist and the timing models have a VDD and a VSS pin with a port for every bump. The GDS is the flow's own and still labels each pad by its bump name.
 - The SRAMs are the kit's abstract macros (``fakeram_256x128`` and ``fakeram7_128x64``). They are empty cells in the GDS, which the chip must fill with the memories' layouts before it is streamed out. Their timing has a typical view only, used at every corner with a 10% derate, so every timing figure that involves them is an estimate.
-- The kit's extraction rules hold one process model, so the three SPEF files carry the same wires and only the cell libraries differ between corners. Sign-off extracts the layout again with OpenRCX. On the same netlist and constraints, OpenSTA reads +11.9 ps of setup slack at the slow corner on our SPEF and the router's timer +7.9 ps (final-9). Sign-off's slack check finds +15.9 ps on its own extraction (release-1.1).
+- The kit's extraction rules hold one process model, so the three SPEF files carry the same wires and only the cell libraries differ between corners. Sign-off extracts the layout again with OpenRCX. On the same netlist and constraints, OpenSTA reads +30.2 ps of setup slack at the slow corner on our SPEF and the router's timer +20.9 ps (final-10). Sign-off's slack check finds +24.8 ps on its own extraction (signoff-10).
 - The timing models come from constraints without port drivers, because the model writer would otherwise count a driving cell into every arc. They are written with the constraints' derates loaded (5% early and late, 10% on the SRAMs). A comparison at the fast corner against a model written without them showed the derates in the input setup and hold checks and in the minimum period, while the clock-tree and clock-to-output arcs came out the same, so a chip that derates the block's arcs again counts the derate twice at its inputs. test_mode and scan_en are held at 0 in func and have no checks in the models. The crossing exceptions between tck and clk lie inside the block, and the writer warns that it leaves them out.
 - The written constraints source nothing. The port budgets count from the register nearest the mean clock arrival, which the project's constraints find through sign-off's procedures at read time. The written file names that register directly (``-reference_pin``), as found at the slow corner. The port drivers are written without a library name, so each file holds at every corner.
 
-The read-back on final-9 (release-1.1) gave the following (``readback.txt`` in the views folder holds the lines):
+The read-back on final-10 (views-10) gave the following (``readback.txt`` in the views folder holds the lines):
 
 .. list-table::
    :header-rows: 1
@@ -58,19 +58,19 @@ The read-back on final-9 (release-1.1) gave the following (``readback.txt`` in t
      - result
    * - ``pag.lef``
      - OpenROAD
-     - 344.196 x 231.120 um, class BLOCK, 832 signal pins each on one edge (328 west, 396 east, 108 north) and on M4 (416), M6 (308) or M5 (108), VDD and VSS with 17 ports each on M9. Open on M1 to M7 over the keep-out only, blocked over the whole die on M8 and M9
+     - 344.196 x 231.120 um, class BLOCK, 832 signal pins each on one edge (328 west, 396 east, 108 north) and on M4 (426), M6 (298) or M5 (108), VDD and VSS with 17 ports each on M9. Open on M1 to M7 over the keep-out only, blocked over the whole die on M8 and M9
    * - ``pag_*.lib``
      - OpenROAD
-     - each the same 832 pins as the abstract, with clock-tree arcs of clk from 243 to 328 ps at the slow corner (table below)
+     - each the same 832 pins as the abstract, with clock-tree arcs of clk from 251.0 to 320.6 ps at the slow corner (table below)
    * - ``pag_pwr.v``
      - OpenROAD, with the kit's LEF
-     - 95,185 instances (83,616 standard cells, 11,543 taps and the 26 macros) and 834 ports linked, and all 190,370 supply pins on VDD or VSS
+     - 96,822 instances (85,253 standard cells, 11,543 taps and the 26 macros) and 834 ports linked, and all 193,644 supply pins on VDD or VSS
    * - ``pag.gds``
      - KLayout
-     - top cell ``pag`` of the abstract's size, 411 cells drawn and the two SRAM masters empty, 866 pin labels (the 832 signal pins and 34 bump pads)
+     - top cell ``pag`` of the abstract's size, 409 cells drawn and the two SRAM masters empty, 866 pin labels (the 832 signal pins and 34 bump pads)
    * - ``pag.v``, ``pag_*.spef``, ``pag_*.sdc``
      - OpenSTA
-     - linked and annotated at each corner under each mode's constraints, with no warning but the kit's own. Worst setup +11.9, +104.4 and +141.3 ps and hold +21.7, +13.3 and +7.8 ps in func at the slow, typical and fast corners. BIST reads the same, and shift at least +5,146.8 ps of setup and +9.3 ps of hold
+     - linked and annotated at each corner under each mode's constraints, with no warning but the kit's own. Worst setup +30.2, +106.3 and +134.8 ps and hold +21.1, +11.9 and +7.4 ps in func at the slow, typical and fast corners. BIST reads the same, and shift at least +5,135.4 ps of setup and +9.4 ps of hold
 
 Outline, origin and orientation
 -------------------------------
@@ -108,7 +108,7 @@ The tables below are generated from the final DEF by ``make pin-table`` (``scrip
    :start-after: .. begin north pins
    :end-before: .. end north pins
 
-The scan pins follow chain order across the whole north edge, scan_in[i] and scan_out[i] 0.96 or 1.008 um apart and the pairs 7.056 or 7.104 um apart (final-9). clk sits over the channel of the third north bank pair (x = 148.092 um, between banks 4 and 5), so that the block's tree reaches its root in the central band directly.
+The scan pins follow chain order across the whole north edge, scan_in[i] and scan_out[i] 0.96 or 1.008 um apart and the pairs 7.056 or 7.104 um apart (final-10). clk sits over the channel of the third north bank pair (x = 148.092 um, between banks 4 and 5), so that the block's tree reaches its root in the central band directly.
 
 Power
 -----
@@ -125,7 +125,7 @@ The block has no power ring. Its supply pins are the bump pads on M9, and the ch
 
 VDD and VSS alternate along every row and column, so bumps of one net are 100 um apart along a row or column and 70.7 um apart on the diagonal. The grid position over the keep-out, a VDD bump, is withheld. Under the pads, M9 straps 1.4 um wide alternate VDD and VSS every 2.5 um across the whole block, M8 straps tie them across the rows, and stacks take both down to the M1 and M2 rails and to the macros' M4 supply pins.
 
-Sign-off fed the grid at ideal voltage at points along the straps under each pad, so the block's drop below is counted from the bumps. The specification allows 3% a rail at 1.25 times the power-virus power. Since static drop is linear in power, the block was signed off against 2.4% at the virus power itself (16.8 mV of the typical corner's 0.7 V), and the design plan (Drop estimate) gives the block that whole allowance. The measured worst drop on the virus, 0.87% on VDD and 0.77% on VSS (release-1.1s), becomes 1.09% (7.6 mV) and 0.96% (6.7 mV) at 1.25 times the power. The chip's own drop, from its supply to these bumps, adds to that and must stay within the remaining 1.9 points on VDD (13.4 mV) and 2.0 points on VSS (14.3 mV) at 1.25 times the virus power. On average each bump carries 6.4 mA on the virus (76.7 mW at 0.7 V over 17 bumps a net, release-1.1s).
+Sign-off fed the grid at ideal voltage at points along the straps under each pad, so the block's drop below is counted from the bumps. The specification allows 3% a rail at 1.25 times the power-virus power. Since static drop is linear in power, the block was signed off against 2.4% at the virus power itself (16.8 mV of the typical corner's 0.7 V), and the design plan (Drop estimate) gives the block that whole allowance. The measured worst drop on the virus, 0.83% on VDD and 0.95% on VSS (signoff-10), becomes 1.04% (7.3 mV) and 1.19% (8.4 mV) at 1.25 times the power. The chip's own drop, from its supply to these bumps, adds to that and must stay within the remaining 2.0 points on VDD (13.7 mV) and 1.8 points on VSS (12.6 mV) at 1.25 times the virus power. On average each bump carries 6.6 mA on the virus (78.3 mW at 0.7 V over 17 bumps a net, signoff-10).
 
 The drop figures are estimates, since they rest on the abstract SRAM models. Of the 50.5 mW of macro power that the analysis counts on the virus (50.2 mW on the workload), 39.4 mW is the specification's figure for one access a cycle (24 x 1.6 mW and 2 x 0.5 mW), which sign-off adds whether or not a macro is accessed, and the other 11.1 mW (10.8 mW) is the SRAM models' own Liberty power. The macros draw most of the block's power, so the drop moves with their models.
 
@@ -138,36 +138,36 @@ Power is taken over each run's steady window, the virus's 20,000 saturated cycle
    :header-rows: 1
 
    * - power (mW)
-     - power virus (release-1.1s)
-     - sustained workload (release-1.1w)
+     - power virus (signoff-10)
+     - sustained workload (signoff-10w)
    * - clock-tree buffers and clock gates
-     - 4.30
-     - 4.30
+     - 5.42
+     - 5.45
    * - registers
-     - 8.12
-     - 6.35
+     - 8.06
+     - 6.29
    * - logic
-     - 6.03
-     - 4.92
+     - 6.36
+     - 5.15
    * - hold and repair buffers
-     - 7.82
-     - 4.83
+     - 8.00
+     - 4.89
    * - standard cells together
-     - 26.27
-     - 20.40
+     - 27.84
+     - 21.78
    * - macros
      - 50.47
      - 50.19
    * - total
-     - 76.74
-     - 70.59
+     - 78.31
+     - 71.97
    * - internal, switching and leakage
-     - 19.20, 14.64 and 3.51
-     - 17.12, 10.56 and 3.51
+     - 20.38, 15.00 and 3.53
+     - 18.22, 10.82 and 3.53
 
-The last row splits the power of every instance by kind. It adds up to the total less the 39.4 mW that the analysis adds for the SRAMs' accesses on top of their models' own power. The rows by class come from scripts/power_breakdown.py on the same runs' instance tables (run power-recovery-1).
+The last row splits the power of every instance by kind. It adds up to the total less the 39.4 mW that the analysis adds for the SRAMs' accesses on top of their models' own power. The rows by class come from scripts/power_breakdown.py on the instance tables of signoff-10 and signoff-10w.
 
-The standard cells draw 1.29 times as much under the virus as under the sustained workload (release-1.1s against release-1.1w), where the specification asks for at least 1.3. Both runs clock the same registers at the block's throughput limit, and the clock network and leakage draw 4.5 mW in each. To reach 1.3 the virus would need about 0.25 mW more standard-cell power, or the power that both runs share about 0.8 mW less.
+The standard cells draw 1.28 times as much under the virus as under the sustained workload (signoff-10 against signoff-10w), where the specification asks for at least 1.3. Both runs clock the same registers at the block's throughput limit, and the clock network and leakage draw about 5.5 mW in each. To reach 1.3 the virus would need about 0.47 mW more standard-cell power, or the power that both runs share about 1.6 mW less.
 
 .. list-table::
    :header-rows: 1
@@ -178,27 +178,27 @@ The standard cells draw 1.29 times as much under the virus as under the sustaine
      - where
      - worst within 20 um of the keep-out
    * - VDD
-     - power virus (release-1.1s)
-     - 6.11 mV, 0.87%
-     - a clock-tree leaf buffer in the channel between banks 14 and 15 (94.8, 35.9 um), and among the macros 3.34 mV at bank 23
-     - 3.34 mV at bank 23
+     - power virus (signoff-10)
+     - 5.80 mV, 0.83%
+     - a clock-tree leaf buffer of channel port 2, between bank 23 and the east edge and 3.5 um north of the keep-out (308.5, 43.5 um), and among the macros 4.08 mV at bank 23
+     - 5.80 mV at the same place
    * - VSS
-     - power virus (release-1.1s)
-     - 5.36 mV, 0.77%
-     - a clock-tree leaf buffer in the channel between banks 2 and 3 (106.8, 183.6 um), and among the macros 3.33 mV at bank 21
-     - 2.97 mV north-west of the keep-out (287.2, 59.4 um)
+     - power virus (signoff-10)
+     - 6.68 mV, 0.95%
+     - a buffer of the clock tree's ungated trunk and a repair inverter beside it, in the channel between banks 18 and 19 (190.8, 77.2 um), and among the macros 3.14 mV at bank 21
+     - 5.15 mV at a repair inverter in the channel between banks 22 and 23, north-west of the keep-out (287.1, 43.2 um)
    * - VDD
-     - sustained workload (release-1.1w)
-     - 5.90 mV, 0.84%
-     - a clock-tree leaf buffer and a hold buffer beside it in the channel between banks 18 and 19 (177.3, 68.9 um), and among the macros 3.28 mV at bank 23
-     - 3.28 mV at bank 23
+     - sustained workload (signoff-10w)
+     - 5.68 mV, 0.81%
+     - the same leaf buffer as on the virus (308.5, 43.5 um), and among the macros 4.01 mV at bank 23
+     - 5.68 mV at the same place
    * - VSS
-     - sustained workload (release-1.1w)
-     - 5.18 mV, 0.74%
-     - the same leaf buffer as on the virus (106.8, 183.6 um), and among the macros 3.26 mV at bank 21
-     - 2.90 mV at the same place as on the virus
+     - sustained workload (signoff-10w)
+     - 6.40 mV, 0.91%
+     - the same trunk buffer as on the virus (190.8, 77.2 um), and among the macros 3.05 mV at bank 21
+     - 4.89 mV at the same place as on the virus
 
-The worst drop lies at leaf buffers of the clock tree in the bank channels, which switch in every cycle on both workloads, and not next to the keep-out. Now that each SRAM is clocked only when it is accessed, the macros draw less than the cells around them, and the worst of them is bank 23 beside the keep-out on VDD (3.34 mV on the virus), where the withheld bump is a VDD bump. The pictures show each rail's drop over the block, every map square at its worst point, each macro at its own node, with the bump pads of the rail's net, the keep-out and the worst point marked. The scale ends at the 2.4% limit. They are drawn by ``make drop-maps`` (``scripts/drop_map.py``) from sign-off's voltage files, with the runs named on the command line.
+The worst drop lies at clock-tree buffers, which switch in every cycle on both workloads. On VDD it lies just north of the keep-out, in the corner that lacks its VDD bump, and on VSS in a bank channel of the south row, away from the keep-out. Because each SRAM is clocked only when it is accessed, the macros draw less than the cells around them, and the worst of them is bank 23 beside the keep-out on VDD (4.08 mV on the virus). The pictures show each rail's drop over the block, every map square at its worst point, each macro at its own node, with the bump pads of the rail's net, the keep-out and the worst point marked. The scale ends at the 2.4% limit. They are drawn by ``make drop-maps`` (``scripts/drop_map.py``) from sign-off's voltage files, with the runs named on the command line. Each map names the first instance that it finds at the worst point, which on VDD is a filler cell beside the leaf buffer.
 
 .. image:: drop_virus.png
    :width: 100%
@@ -228,7 +228,7 @@ Clocks
    * - clk
      - clk
      - 0.709 ns in func and mbist, 10 ns in shift
-     - 18,690 clock pins, the macros' among them
+     - 18,729 clock pins, the macros' among them
    * - tck
      - tck
      - 20 ns in func and mbist, 10 ns in shift
@@ -247,28 +247,28 @@ The two clocks are asynchronous, and the only crossings are the BIST handshake i
      - model, clk min and max tree
      - model, tck min and max tree
    * - slow
-     - 329.2 ps
-     - 51.7 ps
-     - 138.4 ps
-     - 2.5 ps
-     - 243 to 267, 303 to 328 ps
-     - 96 to 118, 103 to 124 ps
+     - 322.2 ps
+     - 37.1 ps
+     - 105.5 ps
+     - 6.9 ps
+     - 251.0 to 275.2, 296.5 to 320.6 ps
+     - 61.2 to 82.3, 71.1 to 91.9 ps
    * - typical
-     - 252.1 ps
-     - 40.2 ps
-     - 102.4 ps
-     - 2.3 ps
-     - 187 to 204, 234 to 250 ps
-     - 75 to 90, 81 to 95 ps
+     - 247.0 ps
+     - 33.2 ps
+     - 78.6 ps
+     - 5.8 ps
+     - 189.3 to 206.0, 228.7 to 245.3 ps
+     - 49.7 to 63.9, 57.9 to 72.0 ps
    * - fast
-     - 210.3 ps
-     - 33.7 ps
-     - 83.2 ps
-     - 2.1 ps
-     - 156 to 169, 196 to 208 ps
-     - 64 to 74, 69 to 79 ps
+     - 208.8 ps
+     - 33.8 ps
+     - 64.6 ps
+     - 5.4 ps
+     - 154.3 to 166.9, 194.1 to 206.5 ps
+     - 43.3 to 53.7, 50.7 to 61.1 ps
 
-The clock report (``scripts/clock_report.tcl``, final-9, in release-1.1's own checks) times the latest arrival at any register or macro clock pin with the 5% derate, and the skew between the midpoints of each pin's early and late arrival. The models' arcs (from ``make views`` in release-1.1) are without derates, and each spans the model table's input slews at the clock pin. Sign-off's clocks check gives a latency of 292.6 ps and a skew of 36.6 ps at the slow corner, and 16.3 ps between the registers on port paths (release-1.1). The largest skew is between an SRAM's clock pin and a channel port's FIFO register, since every SRAM is clocked through a gate of its own beside its pin, aimed 10 ps ahead of its write-data registers. The report gives the same figures in func, shift and BIST at every corner. In shift, test_mode and scan_en hold all 191 clock gates open. Under that case analysis the timer drops the gate arc that passes the rising edge, so it would see no register behind a gate, and the report therefore lifts the case analysis on both ports for its own session. It measures all 18,690 clk pins in shift as in func (final-9).
+The clock report (``scripts/clock_report.tcl``, the project's own check, on final-10) times the latest arrival at any register or macro clock pin with the 5% derate, and the skew between the midpoints of each pin's early and late arrival. The models' arcs (views-10) are without derates, and each spans the model table's input slews at the clock pin. Sign-off's clocks check gives a latency of 285.9 ps and a skew of 35.6 ps at the slow corner, and 13.6 ps between the registers on port paths (signoff-10). The largest skew is between an SRAM's clock pin and a register of the read crossbar, since every SRAM is clocked through a gate of its own beside its pin, aimed 10 ps ahead of its write-data registers. The report gives the same figures in func, shift and BIST at every corner. In shift, test_mode and scan_en hold all 191 clock gates open. Under that case analysis the timer drops the gate arc that passes the rising edge, so it would see no register behind a gate, and the report therefore lifts the case analysis on both ports for its own session. It measures all 18,729 clk pins in shift as in func (final-10).
 
 Resets
 ------
@@ -283,7 +283,7 @@ Both resets are active low and asynchronous at the pins. Each is sampled by a tw
      - what it does
    * - rst_n alone
      - 8 clk cycles, with clk running
-     - clears all core state: tracker empty, slots free, queues empty, configuration back to its reset value. Staged plane-pages are lost without a report. A BIST run is cut, and a core leaving reset with the request still high acknowledges with aborted set and does not run.
+     - clears all core state: tracker empty, slots free, queues empty, configuration back to its reset value. Staged plane-pages are lost without a report. A BIST run is cut, and a core leaving reset with the request still high acknowledges with aborted set and does not run. An acknowledge that is already high stays high through the reset, together with its result, until the request falls, so the test data register loads the outcome of its own start.
    * - trst_n alone
      - 4 tck cycles, with tck running
      - clears the test data register, its control, done and request. A run in progress stops once the request's fall reaches the core, and a new start is taken once the core's acknowledge has fallen.
@@ -378,7 +378,7 @@ The BIST of all 26 macros is controlled through a 64-bit test data register on t
    * - result word bits
      - field
    * - [0]
-     - done, sticky until the next start
+     - done, set when any start ends, also a refused or aborted one, and held until the next start. Once active is low, a refused start reads 0x3 and a start cut by a core reset reads 0x5
    * - [1]
      - refused: the block was not idle
    * - [2]
@@ -426,23 +426,27 @@ Scan
      - 136
      - scan_in[47] to scan_out[47]
 
-The chains hold 18,798 flops (final-9), every flop but the two stages of each reset synchronizer. They are stitched by location after the first global placement, so their order follows the layout and changes with every rebuild. The tester takes it from the final netlist. Each flop passes its QN to the next one's SI, since the kit's scan flops have no Q output, so the patterns take their polarity from the netlist as well. The project's scan-shift simulation of the final netlist passes all 48 chains with 462 shifts of a random pattern (final-9, release-1.1).
+The chains hold 18,837 flops (final-10), every flop but the two stages of each reset synchronizer. They are stitched by location after the first global placement, so their order follows the layout and changes with every rebuild. The tester takes it from the final netlist. Each flop passes its QN to the next one's SI, since the kit's scan flops have no Q output, so the patterns take their polarity from the netlist as well. The project's scan-shift simulation of the final netlist passes all 48 chains with 462 shifts of a random pattern (final-10).
 
 For shift, the chip drives scan_en and test_mode high and runs both clk and tck at 100 MHz. Every clock gate's test enable is test_mode or scan_en, so the gated registers shift too. For capture scan_en goes low, and test_mode can stay high to hold the clock gates open. Both come from the chip's test controller, test_mode held for the whole test and scan_en switched between shift and capture. Only shift is a constrained mode, at 10 ns with 4 ns outside each scan port. Capture, and scan_en's change between shift and capture, are not timed. In func and BIST both must be 0, and the scan outputs carry no meaning.
 
 Open items
 ----------
 
-The router left no marker on final-9, and no pin of the test nets is over the 320 ps slew limit (worst 296.2 ps at the slow corner in the finishing stage, at ``rebuffer17/A``). Sign-off's electrical check passes all 19 of its items with 277.6 ps at that pin as its worst slew, and its routing check passes all 6 (release-1.1). One miss is left:
+The router left no marker on final-10, and no pin of the test nets is over the 320 ps slew limit (worst 269.5 ps at the slow corner in the finishing stage, at ``u_bank[16].u_sbuf.u_cg_rdata.u_icg/SE``). Sign-off's electrical check passes all 19 of its items, with 251.3 ps at ``rebuffer283/A`` as its worst slew, and its routing check passes all 6. Its slack check passes all 54 items, with +24.8 ps of setup slack at the slow corner and +3.6 ps of hold slack at the fast corner as the worst (signoff-10). One miss is left:
 
-- The power virus draws only 1.29 times the sustained workload's standard-cell power, where the specification asks for at least 1.3 (``scripts/virus_ratio.py`` on release-1.1s and release-1.1w: 26.27 against 20.40 mW). It was 1.21 in release 1.0 and 1.15 on final-5 (virus-ratio-1). Sign-off passes with its release bars, which do not count this requirement, so release 1.1 is not signed off against its specification.
-
-Changes from release 1.0
-------------------------
-
-- Every SRAM's clock passes a clock gate that opens only in the cycles in which the SRAM is accessed, so the block's total power under the virus falls from 171.7 to 76.7 mW (over the virus's window, runs power-window-1 and power-recovery-1), most of it the SRAMs' clock power. The chip's supply and its share of the drop budget are sized for less current.
-- The clock tree is built of smaller buffers around 191 gates, with 329.2 ps of insertion and 51.7 ps of skew at the slow corner, against 317.5 and 29.6 ps in release 1.0 (own clock report). The models' clock-tree arcs at the slow corner moved from 249 to 316 ps to 243 to 328 ps.
-- The stream and channel pins keep their edges, layers and bands, but the pin placer orders them within each band from the netlist, so their positions differ from release 1.0's. Take them from this release's abstract or the tables above. On the north edge the scan pins and clk keep their places, while the resets, the TAP pins, scan_en and test_mode moved along the edge.
-- The ports, their budgets and their behaviour are unchanged (interface specification).
+- The power virus draws only 1.28 times the sustained workload's standard-cell power, where the specification asks for at least 1.3 (``scripts/virus_ratio.py`` on signoff-10 and signoff-10w: 27.84 against 21.78 mW). It was 1.29 in release 1.1. Sign-off does not count this requirement, so the design is not signed off against its specification.
 
 Beyond this miss, the SRAMs are the kit's abstract macros: the GDS has no layout for them, their timing is a typical view used at every corner, and the drop figures rest on their models, so all of these are estimates.
+
+Changes from release 1.1
+------------------------
+
+- Status reports now enter the status queue in the order they arose, and a report that waits for room keeps its place (interface specification, Status stream). In release 1.1 the sequencer took waiting unit completions from the channels in turn, and the queue took reports by a fixed priority of their sources in every cycle. Where reports arise within a few cycles of each other, or wait for room, the order that the chip sees at st_data can therefore differ from release 1.1's.
+- With room in the queue, a read-back report whose fault is not in a first header now enters one cycle later than in release 1.1, so a host report that arose in the same cycle goes ahead of it.
+- A core reset keeps a BIST acknowledge that is already high, with its result, until the request falls (Resets above). In release 1.1 such a reset could hand the test data register a cleared result, so a refused, aborted or failing start could read as a clean pass.
+- The stream and channel pins keep their edges, layers and bands, but the pin placer orders them within each band from the netlist, and their positions changed again. On the west edge the host-write stream now takes the lower part of the band and the read-back stream shares the upper part with the status stream, the other way round from release 1.1. On the east edge channel 2's data and CRC are now the lowest and channel 0's the highest, where channel 0's were the lowest. Take every position from this layout's abstract or the tables above. On the north edge the scan pins and clk keep their places, while the resets, tck and the TAP pins, scan_en and test_mode moved along the edge again.
+- The clock tree changed with the layout. The project's own clock report gives 322.2 ps of insertion and 37.1 ps of skew on clk at the slow corner, against 329.2 and 51.7 ps in release 1.1, and 105.5 and 6.9 ps on tck, against 138.4 and 2.5 ps. The models' clock-tree arcs at the slow corner moved from 242.7 to 327.6 ps to 251.0 to 320.6 ps on clk, and from 96.2 to 124.2 ps to 61.2 to 91.9 ps on tck.
+- The layout holds 85,253 standard cells without taps and fill, against 83,616 in release 1.1, with 6,729 hold cells against 7,046 and the same 191 clock gates. The scan chains hold 18,837 flops against 18,798.
+- The worst drop on the virus is 0.83% on VDD and 0.95% on VSS, against 0.87% and 0.77% in release 1.1, so VSS is now the worse rail and leaves the chip 1.8 points of the budget instead of 2.0. The virus draws 78.3 mW in all, against 76.7 mW.
+- The ports and their budgets are unchanged, and so is their behaviour apart from the status order and the BIST result above (interface specification).
