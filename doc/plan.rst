@@ -563,7 +563,7 @@ RTL freeze
 
 The RTL was first frozen at commit 1999e13, whose netlist the first and second layout passes carry (runs route-3 to final-6). It is frozen again at commit 3af007b, at 64 tracker entries, after the changes that the review of those passes called for: the tracker size, the die turn for two waiting intakes, the removed commit failure, the framing of sectors by count, the drop count of a late sector header, and the clock gates of the register groups that hold between loads. The third freeze, at commit 3c6627b, adds the clock gates of the power recovery (Power recovery below, review rows CR-6 to CR-10); it changes nothing at the ports. From a freeze on, a change to rtl/ needs a reason from a report, a review or a failing test, written in its commit.
 
-The outline follows from the frozen netlist. The flow's synthesis of 3af007b gives 65,945 standard cells of 10,275 um2 (by the cells' LEF sizes, as the floorplan stage counts them), and the 26 macros take 34,430 um2, together 44,705 um2. At 58% starting utilization the core must hold 44,705 / 0.58 = 77,078 um2, which at 3:2 is 340.0 x 226.7 um. The core height is kept to whole groups of eight rows (2.16 um), so that the north bank row has its pins on the M4 tracks: the nearest is 105 groups, 226.8 um. The width is then 77,078 / 226.8 = 339.85 um, rounded up to whole sites, 339.876 um (6,294 sites). The core is 339.876 x 226.8 um (77,084 um2, 3:2 within 0.1%), and with the 2.16 um margin on every side the die is 344.196 x 231.12 um, or 79,551 um2. The floorplan stage places this outline as fixed figures, so that the outline, the macros and the pins no longer move with a new synthesis, and it stops when a netlist fills more than 58% of the core. The specification's die-area goal is this outline, at most 79,551 um2.
+The outline follows from the frozen netlist. The flow's synthesis of 3af007b gives 65,945 standard cells of 10,275 um2 (by the cells' LEF sizes, as the floorplan stage counts them), and the 26 macros take 34,430 um2, together 44,705 um2. At 58% starting utilization the core must hold 44,705 / 0.58 = 77,078 um2, which at 3:2 is 340.0 x 226.7 um. The core height is kept to whole groups of eight rows (2.16 um), so that the north bank row has its pins on the M4 tracks: the nearest is 105 groups, 226.8 um. The width is then 77,078 / 226.8 = 339.85 um, rounded up to whole sites, 339.876 um (6,294 sites). The core is 339.876 x 226.8 um (77,084 um2, 3:2 within 0.1%), and with the 2.16 um margin on every side the die is 344.196 x 231.12 um, or 79,551 um2. The floorplan stage places this outline as fixed figures, so that the outline, the macros and the pins no longer move with a new synthesis, and it stops when a netlist fills more than 58.1% of the core (58% with the 0.1-point tolerance that the aspect has too). The fourth freeze fills 58.06% of it. The specification's die-area goal is this outline, at most 79,551 um2.
 
 Second layout pass
 ------------------
@@ -628,3 +628,13 @@ Release 1.0 signs off but draws nearly the same standard-cell power on the susta
      - 5,067 hold cells on the SRAM inputs, whose clock came 28.8 ps after their write-data registers (hold-census-1); gates left where placement put them stood up to 50 um from their SRAMs, with 177 ps of clock slew and 66 ps of skew at SS (run power-recovery-1)
    * - hold repaired first on the global routes
      - 1,967 hold cells between scan neighbours that the routed design did not need (hold-census-1)
+
+Status report order (fourth freeze)
+-----------------------------------
+
+Reports must enter the status queue in the order they arose (interface specification, Status stream), over the three sources and the four channels. Two pieces of logic keep that order.
+
+The sequencer handles completions one at a time. It keeps the channel of each waiting completion in a queue of eight entries, two a channel, in the order the plane-pages left their channels, the lower channel first within a cycle, and takes the head. It also counts, each cycle, the completions that end a unit, since only those give a report.
+
+The status unit keeps a count of the unit completions that have arisen and are not yet queued. Each intake offers one report at a time; when one is first offered, the unit records how many completions arose before it or in the same cycle, and the report goes in only once those have. Two intake reports keep the order in which they arose, the host's first in a tie. A report arises at the failing beat, which the intake reports two cycles later, but a first header's fault is found in the check a cycle after that, so the intake marks such a report as early and the unit places it a cycle earlier. A read-back report that is not early waits one cycle before it enters, because a host report of the same cycle can still arrive as an early one. For example, with last beats on channel 0 in cycle T-2, channel 2 in T and channel 1 in T+3, the sequencer reports 0, 2, 1; and a host report held for room since cycle 2,266 goes ahead of a completion of cycle 5,245 when room appears.
+
