@@ -135,65 +135,57 @@ test-check-routed:
 	$(call expect_gate_failure,structure,structure_overlap.rpt)
 	$(call expect_gate_failure,structure,structure_unconnected.rpt)
 
+# Directed benches on a copy of the RTL. Each has a variable NAME_RTL that can
+# point at another copy, and its own folder under the build.
+BENCH_MODELS = tb/models/clock_gates.v tb/models/fakeram_256x128.v tb/models/fakeram7_128x64.v
+
+# The file list: $(call bench_files,FOLDER,RTL,BENCH)
+define bench_files
+	@mkdir -p $(1)
+	@for file in $$(cat rtl/files.f); do echo $(2)/$${file#rtl/}; done > $(1)/files.f
+	@for file in $(BENCH_MODELS) $(3); do echo $$file; done >> $(1)/files.f
+endef
+
+# One run and its verdict, from the log's last line: $(call bench_run,NAME,FOLDER,TOP,LOG,ARGS)
+define bench_run
+	@log=$(2)/$(4); \
+	$(SIM_RUN) $(2)/files.f $(3) $(5) > $$log 2>&1; \
+	grep -e '^RUN' $$log; grep -m 5 -e '^ERROR' $$log; tail -n 1 $$log; \
+	if [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then echo "$(1): pass"; \
+	else echo "$(1): FAIL, see $$log"; exit 1; fi
+endef
+
 # A BIST start through the TAP while a plane-page's first header waits in the
 # block: the run passes and the plane-page leaves as it would without BIST.
-# BIST_PAUSE_RTL can point at another copy of the RTL.
 BIST_PAUSE_DIR ?= $(FLOW_BUILD)/bist_pause
 BIST_PAUSE_RTL ?= rtl
-BIST_PAUSE_MODELS = tb/models/clock_gates.v tb/models/fakeram_256x128.v tb/models/fakeram7_128x64.v
 
 .PHONY: test-bist-pause
 test-bist-pause:
-	@mkdir -p $(BIST_PAUSE_DIR)
-	@for file in $$(cat rtl/files.f); do echo $(BIST_PAUSE_RTL)/$${file#rtl/}; done > $(BIST_PAUSE_DIR)/files.f
-	@for file in $(BIST_PAUSE_MODELS) tests/bist_pause_tb.sv; do echo $$file; done >> $(BIST_PAUSE_DIR)/files.f
-	@log=$(BIST_PAUSE_DIR)/bist_pause.log; \
-	$(SIM_RUN) $(BIST_PAUSE_DIR)/files.f bist_pause_tb > $$log 2>&1; \
-	grep -e '^RUN' $$log; grep -m 5 -e '^ERROR' $$log; tail -n 1 $$log; \
-	if [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then echo "test-bist-pause: pass"; \
-	else echo "test-bist-pause: FAIL, see $$log"; exit 1; fi
+	$(call bench_files,$(BIST_PAUSE_DIR),$(BIST_PAUSE_RTL),tests/bist_pause_tb.sv)
+	$(call bench_run,test-bist-pause,$(BIST_PAUSE_DIR),bist_pause_tb,bist_pause.log)
 
 # Status reports from the sequencer and both intakes in the order they arose:
 # completions a few cycles apart, reports of either intake held behind a full
 # queue, and completions and intake faults (failing trailers and first
 # headers) within four cycles of each other, with the queue full and empty.
-# STATUS_ORDER_RTL can point at another copy of the RTL.
 STATUS_ORDER_DIR ?= $(FLOW_BUILD)/status_order
 STATUS_ORDER_RTL ?= rtl
-STATUS_ORDER_MODELS = $(BIST_PAUSE_MODELS)
 
 .PHONY: test-status-order
 test-status-order:
-	@mkdir -p $(STATUS_ORDER_DIR)
-	@for file in $$(cat rtl/files.f); do echo $(STATUS_ORDER_RTL)/$${file#rtl/}; done > $(STATUS_ORDER_DIR)/files.f
-	@for file in $(STATUS_ORDER_MODELS) tests/status_order_tb.sv; do echo $$file; done >> $(STATUS_ORDER_DIR)/files.f
-	@log=$(STATUS_ORDER_DIR)/status_order.log; \
-	$(SIM_RUN) $(STATUS_ORDER_DIR)/files.f status_order_tb > $$log 2>&1; \
-	grep -e '^RUN' $$log; grep -m 5 -e '^ERROR' $$log; tail -n 1 $$log; \
-	if [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then echo "test-status-order: pass"; \
-	else echo "test-status-order: FAIL, see $$log"; exit 1; fi
+	$(call bench_files,$(STATUS_ORDER_DIR),$(STATUS_ORDER_RTL),tests/status_order_tb.sv)
+	$(call bench_run,test-status-order,$(STATUS_ORDER_DIR),status_order_tb,status_order.log)
 
 # A core reset while the BIST acknowledge crosses to tck, after a refused
 # start, after an aborted run and after a run that finds a stuck bit. The
 # bench runs twice, the second time with the stuck bit in the macro model.
-# BIST_RESET_RTL can point at another copy of the RTL.
 BIST_RESET_DIR ?= $(FLOW_BUILD)/bist_reset
 BIST_RESET_RTL ?= rtl
-BIST_RESET_MODELS = $(BIST_PAUSE_MODELS)
 BIST_RESET_FAULT = +ram_stuck_addr=77 +ram_stuck_bit=3
 
 .PHONY: test-bist-reset
 test-bist-reset:
-	@mkdir -p $(BIST_RESET_DIR)
-	@for file in $$(cat rtl/files.f); do echo $(BIST_RESET_RTL)/$${file#rtl/}; done > $(BIST_RESET_DIR)/files.f
-	@for file in $(BIST_RESET_MODELS) tests/bist_reset_tb.sv; do echo $$file; done >> $(BIST_RESET_DIR)/files.f
-	@status=0; \
-	for run in reset fault; do \
-	  log=$(BIST_RESET_DIR)/bist_reset_$$run.log; \
-	  if [ $$run = fault ]; then args="$(BIST_RESET_FAULT)"; else args=; fi; \
-	  $(SIM_RUN) $(BIST_RESET_DIR)/files.f bist_reset_tb $$args > $$log 2>&1; \
-	  grep -e '^RUN' $$log; grep -m 5 -e '^ERROR' $$log; tail -n 1 $$log; \
-	  if [ "$$(tail -n 1 $$log)" != "BENCH PASS" ]; then echo "test-bist-reset: FAIL, see $$log"; status=1; fi; \
-	done; \
-	if [ $$status -eq 0 ]; then echo "test-bist-reset: pass"; fi; \
-	exit $$status
+	$(call bench_files,$(BIST_RESET_DIR),$(BIST_RESET_RTL),tests/bist_reset_tb.sv)
+	$(call bench_run,test-bist-reset reset runs,$(BIST_RESET_DIR),bist_reset_tb,bist_reset_reset.log)
+	$(call bench_run,test-bist-reset fault runs,$(BIST_RESET_DIR),bist_reset_tb,bist_reset_fault.log,$(BIST_RESET_FAULT))
