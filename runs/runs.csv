@@ -1,4 +1,5 @@
 run,commit,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC,cell area um2,cells,note
+ci-route-8,d9779de,make ci from a fresh clone with an empty HOME: layout through 6_final (lanes side by side; alone on the machine),+20.9,0,+7.4,994 tracks at global route,0 router markers,47956 (design area),85253,final-10 byte for byte (DEF MD5 1e10ef5f); every CI step passes with the directed benches' shared make functions; 37.9 min
 ci-route-7,4ad6bab,make ci from a fresh clone with an empty HOME: layout through 6_final (lanes side by side; beside signoff-10),+20.9,0,+7.4,994 tracks at global route,0 router markers,47956 (design area),85253,final-10 byte for byte (DEF MD5 1e10ef5f); every CI step passes with the two new directed benches; 43.6 min beside a whole sign-off
 views-10,4ad6bab,make views on final-10 (beside signoff-10),,,,,,,,every view written and read back in about 575 s; OpenSTA on the views: setup +30.2 ps (SS) and hold +7.4 ps (FF) in func
 signoff-10w,4ad6bab,signoff run -D workload=workload --only power and ir on final-10 (beside signoff-10),,,,,,,,71.97 mW (21.78 of it standard cells over the workload's window); drop 0.91% (6.40 mV; limit 2.4); pass
