@@ -291,7 +291,7 @@ Every report is one 64-bit word.
      - [31:0] as in the configuration header's [31:0]
    * - 7
      - configuration busy
-     - units were open; [31:0] as requested
+     - units were open or staged; [31:0] as requested
    * - 8
      - configuration refused
      - unsupported values; [31:0] as requested
