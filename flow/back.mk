@@ -42,22 +42,33 @@ export HOLD_CELLS ?= HB*_ASAP7*
 export TEST_NET_SLEW_MARGIN ?= 20
 
 # Clock tree: times in ps, as the libraries have them. SLVT buffers: with LVT
-# the latest arrival at SS was 413 ps against the 380 ps insertion limit; SLVT
-# with a 20 ps skew target gave 336.5 ps in the clock-tree trials.
-# The two largest buffers drew 2.6 mW in final-5's tree (power-breakdown-1),
-# and only the root keeps one. Each SRAM's own clock gate drives its clock
-# pin: with the RVT gate of synthesis and a buffer behind it, the SRAMs came
-# out up to 64 ps after the registers' mean arrival.
+# the latest arrival at SS was 413 ps against the 380 ps insertion limit.
+# The two largest buffers drew 2.6 mW in final-5's tree (power-breakdown-1):
+# the trunk's root is the one BUFx16f, and the tree builder starts each clock
+# gate's branch with a BUFx8 at most (its root buffer). Each SRAM's own clock
+# gate drives its clock pin: with the RVT gate of synthesis and a buffer behind
+# it, the SRAMs came out up to 64 ps after the registers' mean arrival. An
+# ICGx4 there, in place of an ICGx2, hangs each SRAM within 18 ps of its aim
+# on the smaller tree below, where the ICGx2 left them up to 42 ps late.
 export CTS_ROOT_BUF ?= BUFx16f_ASAP7_75t_SL
+export CTS_BRANCH_ROOT_BUF ?= BUFx8_ASAP7_75t_SL
 export CTS_BUF_LIST ?= BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
 export CLOCK_GATE_CELLS ?= ICG*
-export SRAM_CLOCK_GATE ?= ICGx2_ASAP7_75t_SL
+export SRAM_CLOCK_GATE ?= ICGx4_ASAP7_75t_SL
 export SRAM_CLOCK_BUF ?= BUFx12f_ASAP7_75t_SL
 export SRAM_CLOCK_DELAY ?= 30
 export SRAM_CLOCK_LEAD ?= 10
 export SRAM_CLOCK_TRIES ?= 12
-export CTS_MAX_SKEW ?= 20
+
+# Tree size. The tree draws power in both workloads alike, so its size sets
+# the virus ratio. A skew target of 20 ps and leaves aimed at the libraries'
+# 37.5 ps of slew gave 2,278 buffers and 5.0 mW in final-10; a 40 ps target
+# (the specification allows 60, and the builder keeps 45 ps of it for routing)
+# with leaves aimed at 44 ps (4/5 of the 55 ps sink limit) gave 1,407 buffers
+# and 3.7 mW from the same placement (run tree-size-1).
+export CTS_MAX_SKEW ?= 40
 export CTS_MAX_SINK_SLEW ?= 55
+export CTS_MAX_SLEW ?= 55
 export CTS_NDR ?= half
 export SETUP_MARGIN ?= 10
 export HOLD_MARGIN ?= 5

@@ -98,9 +98,9 @@ insert_buffer -net [get_full_name [get_nets -of_objects [get_ports clk]]] \
   -buffer_cell $::env(CTS_ROOT_BUF) -location [list $root_x $root_y] \
   -buffer_name clk_root -net_name clk_trunk
 
-clock_tree_synthesis -buf_list $::env(CTS_BUF_LIST) -root_buf $::env(CTS_ROOT_BUF) \
+clock_tree_synthesis -buf_list $::env(CTS_BUF_LIST) -root_buf $::env(CTS_BRANCH_ROOT_BUF) \
   -max_skew $::env(CTS_MAX_SKEW) -max_sink_slew $::env(CTS_MAX_SINK_SLEW) \
-  -apply_ndr $::env(CTS_NDR)
+  -max_slew $::env(CTS_MAX_SLEW) -apply_ndr $::env(CTS_NDR)
 
 # SRAM clock pins back on the register tree
 # An SRAM clock pin loads as much as fifty flops. Its own clock gate, swapped
