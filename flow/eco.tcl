@@ -33,6 +33,60 @@ foreach {layer adjustment} $::env(GRT_ADJUSTMENT) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# Port buffers
+# Each signal port gets a buffer of its own at placement. Setup repair in the
+# clock-tree and global-route stages may take one out where a path gets
+# faster without it (rb_valid's in final-11), so each port that switches and
+# is left without one gets a new buffer beside its pin, and the port buffers
+# are kept as they are through the repair below. Ports that case analysis
+# holds (scan_en, test_mode) need none.
+proc is_buffer {inst} {
+  set cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
+  expr {$cell ne "" && [get_property $cell is_buffer]}
+}
+
+set port_buffer_cell BUFx3_ASAP7_75t_SL
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set units [$block getDbUnitsPerMicron]
+set port_buffers {}
+set unbuffered {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![llength [$net getITerms]]} continue
+  set first [lindex [$net getITerms] 0]
+  set value [sta::pin_sim_logic_value [sta::find_pin "[[$first getInst] getName]/[[$first getMTerm] getName]"]]
+  if {$value in {0 1}} continue
+  set cells [lmap iterm [$net getITerms] { $iterm getInst }]
+  if {[llength [lsearch -all -inline -not [lmap inst $cells { is_buffer $inst }] 1]]} {
+    lappend unbuffered $bterm
+  } else {
+    lappend port_buffers {*}[lmap inst $cells { $inst getName }]
+  }
+}
+if {[llength $unbuffered]} {
+  global_route -start_incremental
+  foreach bterm $unbuffered {
+    set box [$bterm getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax]) / double($units)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax]) / double($units)}]
+    if {[$bterm getIoType] eq "INPUT"} {
+      set buffer [insert_buffer -buffer_cell $port_buffer_cell -net [[$bterm getNet] getName] \
+        -location [list $x $y] -buffer_name port_buffer -net_name port_net]
+    } else {
+      set buffer [insert_buffer -buffer_cell $port_buffer_cell -load_pins [list [$bterm getName]] \
+        -location [list $x $y] -buffer_name port_buffer -net_name port_net]
+    }
+    puts "port [$bterm getName] had no buffer: [get_full_name $buffer] put in at $x $y"
+    lappend port_buffers [get_full_name $buffer]
+  }
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $reports/5_3_eco_drc.rpt -verbose 1
+}
+set_dont_touch $port_buffers
+puts "[llength $port_buffers] port buffers kept, [llength $unbuffered] of them new"
+
 # Rounds of repair on extracted wires
 # A round edits the cells inside an incremental global route, so that only
 # the nets that the edits touch are routed again in detail.
