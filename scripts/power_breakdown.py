@@ -8,8 +8,9 @@ import statistics
 import sys
 
 # Clock-tree buffers: the tree builder's clkbuf_*, and the root and SRAM clock
-# buffers that the clock-tree stage inserts itself.
-TREE = re.compile(r"(clkbuf_|clk_root\d|sram_clkbuf\d)")
+# buffers that the clock-tree stage inserts itself, with the root's copies
+# (clone_N_clk_root) that the clock-tree stage may add.
+TREE = re.compile(r"(clkbuf_|clk_root\d|sram_clkbuf\d|clone_\d+_clk_root\d)")
 REPAIR = re.compile(r"(rebuffer|load_slew|input|output)\d+$")
 REGISTER = re.compile(r"(SDF|DFF)")
 EMPTY = re.compile(r"(FILLER|TAPCELL|DECAP)")
@@ -179,7 +180,7 @@ def tree_part(name):
         return "test clock tree"
     if name.startswith("sram_clkbuf"):
         return "SRAM clock buffers"
-    if name.startswith("clk_root") or name == "clkbuf_0_clk":
+    if name.startswith("clk_root") or name.startswith("clone_") or name == "clkbuf_0_clk":
         return "root"
     level = "leaves" if name.startswith("clkbuf_leaf_") else "upper levels"
     if "clk_trunk" in name:

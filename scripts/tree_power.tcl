@@ -66,7 +66,7 @@ proc branch_gate {inst} {
   }
 }
 
-set tree_pattern {^(clkbuf_|clk_root|sram_clkbuf)}
+set tree_pattern {^(clkbuf_|clk_root|sram_clkbuf|clone_[0-9]+_clk_root)}
 set block [ord::get_db_block]
 set buffers 0
 foreach inst [$block getInsts] {

@@ -27,7 +27,7 @@ def cell_power(path):
 virus = cell_power(args.virus)
 workload = cell_power(args.workload)
 ratio = virus / workload
-print(f"virus_ratio: standard cells {virus:.3f} mW under the virus, {workload:.3f} mW under the workload, ratio {ratio:.2f}")
+print(f"virus_ratio: standard cells {virus:.3f} mW under the virus, {workload:.3f} mW under the workload, ratio {ratio:.3f}")
 if ratio < args.least:
     sys.exit(f"virus_ratio: FAIL, the virus draws less than {args.least:g} times the workload's cell power")
 print(f"virus_ratio: PASS (at least {args.least:g})")
