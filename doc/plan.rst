@@ -622,12 +622,17 @@ Release 1.0 signs off but draws nearly the same standard-cell power on the susta
      - every macro clocked in every cycle while a bank is accessed in about 8% of them, and the SRAM views put almost all of their internal power on the clock pin (power-breakdown-1)
    * - clock gates on the bank control registers, the intakes' pin and CRC registers and the sequencer's plane-page identity, and the tracker's lookup results moved onto their die group's gated clock
      - the largest register groups clocked in every cycle while they hold (power-window-1, power-breakdown-1)
-   * - tree buffers of at most BUFx8 below the root, and each SRAM's own gate (ICGx2, SLVT) driving its clock pin in place of a BUFx12f
+   * - tree buffers of at most BUFx8 below the root, and each SRAM's own SLVT gate driving its clock pin in place of a BUFx12f
      - 116 BUFx12f and 17 BUFx16f drew 2.6 mW in final-7's tree
    * - each SRAM's gate placed beside its clock pin and hung on the tree 10 ps ahead of the registers that drive the SRAM's inputs
      - 5,067 hold cells on the SRAM inputs, whose clock came 28.8 ps after their write-data registers (hold-census-1); gates left where placement put them stood up to 50 um from their SRAMs, with 177 ps of clock slew and 66 ps of skew at SS (run power-recovery-1)
    * - hold repaired first on the global routes
      - 1,967 hold cells between scan neighbours that the routed design did not need (hold-census-1)
+
+Clock tree size
+---------------
+
+Both workloads clock the same registers in the same cycles, so the power of the tree adds as much to the workload as to the virus and lowers the virus ratio. The tree is therefore built no larger than the gates need. The tree builder gets a skew target of 40 ps of the specification's 60, and aims its leaves at 44 ps of slew at the registers (four fifths of the 55 ps sink limit) where the libraries alone would give 37.5 ps. Each clock gate's branch starts with a BUFx8 at most, and the trunk's root is the only BUFx16f. With a 20 ps target and the libraries' slew the same placement took 2,270 tree buffers, 104 of them above the trunk's leaves, against 1,407 and 13 (run tree-size-1). The smaller tree has few nets near the SRAMs that arrive early enough for an SRAM's gate, so each SRAM's gate is an ICGx4, which drives the clock pin faster than the ICGx2 and brings every SRAM within about 20 ps of its aim.
 
 Status report order (fourth freeze)
 -----------------------------------

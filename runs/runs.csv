@@ -1,4 +1,13 @@
 run,commit,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC,cell area um2,cells,note
+ci-route-10,4e35a4d,make ci from a fresh clone with an empty HOME: layout through 6_final (lanes side by side; beside signoff-12),+18.8,0,+7.4,993 tracks at global route,0 router markers,48041 (design area),86303,final-12 byte for byte (DEF MD5 58f95c24); every CI step passes; 40.8 min beside a whole sign-off
+views-12,4e35a4d,make views on final-12 (after signoff-12w and ci-route-10),,,,,,,,every view written and read back in 491 s; OpenSTA on the views: setup +18.7 ps (SS) and hold +7.4 ps (FF) in func
+signoff-12w,4e35a4d,signoff run -D workload=workload --only power and ir on final-12 (beside signoff-12),,,,,,,,71.13 mW (20.93 of it standard cells over the workload's window); drop 1.02% (7.15 mV; limit 2.4); pass
+signoff-12,4e35a4d,signoff run --record on final-12 in a clean checkout beside the locked files (-j 10),+18.3,,+6.9,,routing 6 of 6; drc 3 of 3,13275,86303,SIGNOFF PASS at pag (29 passed; lock 3 of 3; record written); latency 269.5 ps skew 51.4 ps port skew 16.0 ps; virus 77.62 mW (27.15 standard cells) drop 1.06%; coverage lines 99.49% branches 98.50%; mutants 90% and 80%; the own virus-ratio check fails (1.297); not signed off
+final-12,04f87bb,5_3_eco to 6_final and GDS on final-11's routed design (project build),+18.8,0,+7.4,993 tracks at global route,0 router markers,48041 (design area),86303,the ECO stage put a port buffer back on rb_valid; 8912 hold cells; 1416 clock-tree buffers; clock 313.8 ps insertion and 52.6 ps skew at SS (own report)
+ci-route-9,900a8a4,make ci from a fresh clone with an empty HOME: layout through 6_final (lanes side by side; beside signoff-11),+18.8,0,+7.4,993 tracks at global route,0 router markers,48040 (design area),86284,final-11 byte for byte (DEF MD5 c9708bb4); every CI step passes; 44.2 min beside a whole sign-off; CI's routed checks do not include sign-off's port-buffer item
+signoff-11,900a8a4,signoff run --record on final-11 in a clean checkout (-j 10; stopped after 75 min, once electrical had failed),,,,,,,,electrical 18 of 19: rb_valid meets logic with no port buffer; slack 54 of 54; standard cells 27.13 mW on the virus and 20.92 mW on the workload by their instance tables (ratio 1.297); workload run (signoff-11w) 71.12 mW and its drop pass; not signed off
+final-11,900a8a4,4_cts to 6_final and GDS on final-10's placement (project build),+18.8,0,+7.4,993 tracks at global route,0 router markers,48040 (design area),86284,tree sized to the gates: 40 ps skew target; leaves at 44 ps; BUFx8 at gate branches; ICGx4 at the SRAMs; 1416 clock-tree buffers; 8894 hold cells; clock 313.8 ps insertion and 52.6 ps skew at SS (own report); setup repair took out rb_valid's port buffer
+tree-size-1,3630df5,clock-tree stage alone on final-10's placement with the builder's settings changed (14 trials),,,,,,,,estimated cells and tree (workload): final-10's settings 22.09 and 5.45 mW (ratio 1.268); 40 ps skew target with leaves at 44 ps and BUFx8 at gate branches 20.57 and 3.66 mW (1.289); with ICGx4 at the SRAMs 20.54 and 3.64 mW (1.289) and SRAMs within 18.3 ps of their aim
 ci-route-8,d9779de,make ci from a fresh clone with an empty HOME: layout through 6_final (lanes side by side; alone on the machine),+20.9,0,+7.4,994 tracks at global route,0 router markers,47956 (design area),85253,final-10 byte for byte (DEF MD5 1e10ef5f); every CI step passes with the directed benches' shared make functions; 37.9 min
 ci-route-7,4ad6bab,make ci from a fresh clone with an empty HOME: layout through 6_final (lanes side by side; beside signoff-10),+20.9,0,+7.4,994 tracks at global route,0 router markers,47956 (design area),85253,final-10 byte for byte (DEF MD5 1e10ef5f); every CI step passes with the two new directed benches; 43.6 min beside a whole sign-off
 views-10,4ad6bab,make views on final-10 (beside signoff-10),,,,,,,,every view written and read back in about 575 s; OpenSTA on the views: setup +30.2 ps (SS) and hold +7.4 ps (FF) in func
