@@ -31,7 +31,7 @@ The plan was reviewed before design work against the requirements by reviewers w
      - A configuration packet ends while a read-back header opens a unit. The idle check passes, the setting changes under an open unit, which never completes.
      - serious
      - From the packet's last beat both intakes hold new headers; the setting is applied only with nothing in flight, the tracker empty, no slot owned and room in the status queue. Entries keep the settings that they were opened under.
-     - ``test=config`` (packets against a read-back header in each surrounding cycle)
+     - ``test=config`` (packets against a read-back header in each surrounding cycle); make test-config-boundary (a read-back header taken before the packet's last beat that still waits behind a plane-page's end or a report)
    * - DR-5
      - A core reset in mid-traffic: gated entry groups get no clock edge, so stale valid bits survive, and after power-up gated flops stay unknown.
      - serious

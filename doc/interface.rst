@@ -234,7 +234,7 @@ Units of one die are programmed in the order of their first commits. A unit whos
 Configuration
 -------------
 
-A configuration packet is applied only on an idle block. From its last beat both intakes hold new plane-page headers. A read-back header taken in the same cycle as that last beat is in flight, not held. Once no lookup or commit is in flight (a plane-page waiting for a slot counts as in flight), the tracker is empty, no slot is owned and the status queue has room, the setting is applied and answered in the same cycle, and the intakes are released. If any unit is open or staged, the answer is busy and nothing changes. Planes other than 1, 2 and 4, or page sizes other than 4, 8 and 16 KB, are answered refused and nothing changes. A configuration packet with a bad CRC is answered with a CRC error.
+A configuration packet is applied only on an idle block. From its last beat both intakes hold new plane-page headers. A read-back first header taken in the cycle of that last beat or earlier is in flight and is not held, even while it still waits in the intake behind the end of the plane-page before it or behind a report. Its plane-page is checked under the setting in force. Once no lookup or commit is in flight (a plane-page waiting for a slot counts as in flight), the tracker is empty, no slot is owned and the status queue has room, the setting is applied and answered in the same cycle, and the intakes are released. If any unit is open or staged, the answer is busy and nothing changes. Planes other than 1, 2 and 4, or page sizes other than 4, 8 and 16 KB, are answered refused and nothing changes. A configuration packet with a bad CRC is answered with a CRC error.
 
 Status stream
 -------------

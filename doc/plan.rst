@@ -643,3 +643,8 @@ The sequencer handles completions one at a time. It keeps the channel of each wa
 
 The status unit keeps a count of the unit completions that have arisen and are not yet queued. Each intake offers one report at a time; when one is first offered, the unit records how many completions arose before it or in the same cycle, and the report goes in only once those have. Two intake reports keep the order in which they arose, the host's first in a tie. A report arises at the failing beat, which the intake reports two cycles later, but a first header's fault is found in the check a cycle after that, so the intake marks such a report as early and the unit places it a cycle earlier. A read-back report that is not early waits one cycle before it enters, because a host report of the same cycle can still arrive as an early one. For example, with last beats on channel 0 in cycle T-2, channel 2 in T and channel 1 in T+3, the sequencer reports 0, 2, 1; and a host report held for room since cycle 2,266 goes ahead of a completion of cycle 5,245 when room appears.
 
+Configuration boundary (fifth freeze)
+-------------------------------------
+
+A configuration packet divides the read-back stream at its last beat (interface specification, Configuration). A first header can be taken well before it starts its plane-page, since it waits in the intake's pin register while the plane-page before it commits or reports, and for as long as a report waits for room. Each intake therefore marks the beat that sits in its pin register in the cycle in which the packet's trailer is checked. That beat was taken no later than the packet's last beat, so the configuration hold does not stop it, and the intake does not count as idle while it waits. The answer then waits until its plane-page is committed or dropped, and the plane-page is checked under the setting in force. A beat taken later clears the mark. On the host stream the marked beat is always the packet's own trailer, which leaves in the same cycle, so only the read-back intake ever starts a plane-page on the mark. For example, with a read-back plane-page failing its CRC in the cycle before the packet's last beat and the next first header taken with that beat, the CRC error comes first, the next plane-page is checked under the old die map and staged, and the packet is answered busy after its commit.
+

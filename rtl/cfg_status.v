@@ -1,9 +1,9 @@
-// Configuration and status. A configuration packet from the host intake holds both intakes at
-// their next first header until both are between plane-pages and the status queue has room; it
-// is then refused, answered busy or applied, and the answer queued in the same cycle. Reports
-// enter an eight-entry queue in the order they arose, the sequencer's first, then the host's,
-// then the read-back's within a cycle. A source whose report finds no room holds it, and the
-// report keeps its place.
+// Configuration and status. A configuration packet from the host intake holds every first header
+// that either intake takes after its last beat. Once both intakes have finished the plane-pages
+// whose headers came earlier and the status queue has room, the packet is refused, answered busy
+// or applied, and the answer queued in the same cycle. Reports enter an eight-entry queue in the
+// order they arose, the sequencer's first, then the host's, then the read-back's within a cycle.
+// A source whose report finds no room holds it, and the report keeps its place.
 `default_nettype none
 
 module cfg_status (

@@ -23,6 +23,7 @@ module intake #(
   input  wire [1:0]   cfg_size,
   input  wire [15:0]  cfg_die_map,
   input  wire         cfg_hold,
+  input  wire         cfg_last,
   output wire         cfg_valid,
   output wire [31:0]  cfg_value,
   // tracker port
@@ -122,8 +123,11 @@ module intake #(
   reg         report_early;
 
   // A first header may start its plane-page. Its fields are captured on every cycle between
-  // plane-pages unless a report still needs them, which keeps the holds off the enables.
-  wire begin_page = (state == IDLE) & pin_valid & ~cfg_hold & ~bist_on & ~report;
+  // plane-pages unless a report still needs them, which keeps the holds off the enables. A
+  // configuration packet holds only headers taken after its last beat, so a header that was
+  // already waiting in the pin register then starts as soon as this intake is free.
+  reg  pin_early;
+  wire begin_page = (state == IDLE) & pin_valid & (~cfg_hold | pin_early) & ~bist_on & ~report;
   wire capture = (state == IDLE) & ~report;
 
   // first header fields
@@ -264,6 +268,17 @@ module intake #(
       ready <= ~(accept & header_next) & ~(pin_valid & ~pin_take);
       ready_out <= ~(accept & header_next) & ~(pin_valid & ~pin_take);
     end
+  end
+
+  // The beat in the pin register was taken no later than a configuration packet's last beat
+  // if it was already there while that beat was checked.
+  always @(posedge clk) begin
+    if (rst)
+      pin_early <= 1'b0;
+    else if (accept)
+      pin_early <= 1'b0;
+    else if (cfg_last)
+      pin_early <= 1'b1;
   end
 
   // The data side is clocked only on an accepted beat. The gate's enable comes from in_valid,
@@ -526,7 +541,8 @@ module intake #(
   assign rep_ident = report_blank ? {9'd0, report_sector, 16'd0}
                                   : {head_die, head_plane, head_page, head_mode, report_sector, head_wl};
 
-  assign idle = (state == IDLE) & ~report & ~release_valid;
+  // a header taken before a configuration packet ended is in flight until it starts
+  assign idle = (state == IDLE) & ~report & ~release_valid & ~(pin_valid & pin_early);
 
 endmodule
 
