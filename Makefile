@@ -42,7 +42,8 @@ $(FLOW_BUILD)/3_place.def: $(FLOW_BUILD)/3_place.odb
 # What CI runs on every landing, in lanes side by side:
 # - ci-rtl: the bench with coverage and mutants, the short bench at 16
 #   tracker entries, the BIST start beside a waiting header, the status
-#   report order and a core reset during the BIST acknowledge
+#   report order, a configuration packet beside a waiting read-back header
+#   and a core reset during the BIST acknowledge
 # - ci-place, then ci-route: the layout at full size through placement, then
 #   the clock tree, global and detailed routing, the ECO and the finishing stage
 # - ci-placed, beside ci-route: the early sign-off, the floorplan check and the
@@ -68,6 +69,7 @@ ci-rtl:
 	sh scripts/ci_step.sh bench16 $(MAKE) bench16
 	sh scripts/ci_step.sh bist_pause $(MAKE) test-bist-pause
 	sh scripts/ci_step.sh status_order $(MAKE) test-status-order
+	sh scripts/ci_step.sh config_boundary $(MAKE) test-config-boundary
 	sh scripts/ci_step.sh bist_reset $(MAKE) test-bist-reset
 
 ci-place:

@@ -177,6 +177,17 @@ test-status-order:
 	$(call bench_files,$(STATUS_ORDER_DIR),$(STATUS_ORDER_RTL),tests/status_order_tb.sv)
 	$(call bench_run,test-status-order,$(STATUS_ORDER_DIR),status_order_tb,status_order.log)
 
+# A configuration packet whose last beat lands beside a read-back first header:
+# the header behind a failing or passing plane-page, or behind a report held by
+# a full queue. The plane-page is in flight, and the answer is busy after it.
+CONFIG_BOUNDARY_DIR ?= $(FLOW_BUILD)/config_boundary
+CONFIG_BOUNDARY_RTL ?= rtl
+
+.PHONY: test-config-boundary
+test-config-boundary:
+	$(call bench_files,$(CONFIG_BOUNDARY_DIR),$(CONFIG_BOUNDARY_RTL),tests/config_boundary_tb.sv)
+	$(call bench_run,test-config-boundary,$(CONFIG_BOUNDARY_DIR),config_boundary_tb,config_boundary.log)
+
 # A core reset while the BIST acknowledge crosses to tck, after a refused
 # start, after an aborted run and after a run that finds a stuck bit. The
 # bench runs twice, the second time with the stuck bit in the macro model.
