@@ -340,6 +340,8 @@ A channel is 270 sites (14.58 um) wide. This is about the narrowest channel whos
 
 The central band between the rows is 58.8 um high (y = 86.16 to 144.96 um) and spans the core. It holds the tracker, the sequencer, the configuration unit, the slot manager, both intakes and the other half of the channel-port logic. In place-2 it holds 46,000 of the 74,714 cells at 37% of its area. The clock pin is on the north edge over the pin channel of the third north pair, next to the middle, so that the clock comes down the channel to the tree's root in the middle of the band (see the second layout pass below).
 
+A bank's read pins take the lower 37 um of its pin edge, so in the south row the read data of a slot meets at the foot of its two channels, and its slot select crosses between them there, over the bank and under the row on the few horizontal tracks left. The banks' output registers and the slot selects fill 25 to 31% of a foot. Left free, the placer added channel-port FIFOs and channel selects up to 52 to 58%, and in the first layout of the fifth freeze (final-13) such a foot overflowed in global and detailed routing. Global placement therefore sees a partial blockage of 40% over each south channel's foot, up to the top of the read pins, and the blockages are removed before legalization so that the tree and hold repair may use the feet. In final-14 the feet are 25 to 28% filled at placement and every channel port stands in the central band.
+
 The keep-out is 40 x 40 um in the south-east corner of the die (x = 303.98 to 343.98 um, y = 0 to 40 um). It is a placement blockage and an obstruction on M1 to M7, the rows beneath it end at its west edge so that no tap falls inside, and no bump is placed over it. The M8 and M9 straps cross it.
 
 .. list-table::
