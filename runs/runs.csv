@@ -1,4 +1,14 @@
 run,commit,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC,cell area um2,cells,note
+ci-route-11,f6f7439,make ci from a fresh clone with an empty HOME: layout through 6_final (lanes side by side; beside signoff-14 and views-14),+6.2,0,+6.2,552 tracks at global route,0 router markers,47851 (design area),83994,final-14 byte for byte (DEF MD5 e5506791); every CI step passes; 48.4 min beside a whole sign-off
+views-14,f6f7439,make views on final-14 (beside signoff-14 and ci-route-11),,,,,,,,every view written and read back in 580 s; OpenSTA on the views: setup +11.2 ps (SS) and hold +6.2 ps (FF) in func
+signoff-14w,f6f7439,signoff run -D workload=workload --only power and ir on final-14 (beside signoff-14),,,,,,,,69.60 mW (19.39 of it standard cells over the workload's window); drop 1.07% (7.50 mV; limit 2.4); pass
+signoff-14,f6f7439,signoff run --record on final-14 in a clean checkout beside the locked files (-j 10),+20.3,,+6.1,,routing 6 of 6; drc 3 of 3,13084,83994,SIGNOFF PASS at pag (29 passed; lock 3 of 3; record written); latency 256.7 ps skew 40.6 ps port skew 17.5 ps; virus 75.57 mW (25.07 standard cells) drop 1.11%; coverage lines 99.49% branches 98.51%; mutants 93% and 80%; the own virus-ratio check fails (1.293; final-12 had 1.297); not signed off
+final-14,4d12806,6_final and GDS (project build; fifth freeze 352a993),+6.2,0,+6.2,552 tracks at global route,0 router markers,47851 (design area),83994,40% partial blockage over the south channels' feet in global placement; placement +17.3 ps; 7754 hold cells; 1396 clock-tree buffers; clock 295.0 ps insertion and 41.6 ps skew at SS (own report)
+place-region-2,uncommitted,3_place (channel ports in an inclusive region over the central band and the bank rows' ends),-180.1,-18632,not timed,not routed,not routed,,,the placer and the legalizer fence the region: tracker and intakes pushed out of the band; 86 um of legalization displacement; dropped
+place-region-1,uncommitted,3_place (channel ports in an inclusive region over the central band; stopped in the clock-tree stage),-137.7,-2670,not timed,not routed,not routed,,,the band fenced: 56 um of legalization displacement; dropped
+final-13,7b5ce78,5_2_route (stopped after 15 min of detailed routing),-127.3 (at global route),-1964,+7.4,1464 tracks at global route (876 on M6),6 markers circling at a channel foot,47799 (design area),,fifth freeze with final-12's settings; 372 cells of channel port 3 at a south channel's foot; setup +0.5 ps before hold repair's nets were routed incrementally
+function-14,352a993,signoff run --only lock design bench coverage mutants on the fifth freeze (-j 6),,,,,,,,bench 16 of 16; lines 99.49% branches 98.51%; mutants 93% (28 of 30) and 80% (16 of 20)
+repair-2,352a993,directed bench on the RTL before and after the repair,,,,,,,,test-config-boundary fails cases A A2 B and C on the fourth freeze (setting applied and die errors or busy at L+5) and passes all five on the fifth
 ci-route-10,4e35a4d,make ci from a fresh clone with an empty HOME: layout through 6_final (lanes side by side; beside signoff-12),+18.8,0,+7.4,993 tracks at global route,0 router markers,48041 (design area),86303,final-12 byte for byte (DEF MD5 58f95c24); every CI step passes; 40.8 min beside a whole sign-off
 views-12,4e35a4d,make views on final-12 (after signoff-12w and ci-route-10),,,,,,,,every view written and read back in 491 s; OpenSTA on the views: setup +18.7 ps (SS) and hold +7.4 ps (FF) in func
 signoff-12w,4e35a4d,signoff run -D workload=workload --only power and ir on final-12 (beside signoff-12),,,,,,,,71.13 mW (20.93 of it standard cells over the workload's window); drop 1.02% (7.15 mV; limit 2.4); pass
