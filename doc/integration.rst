@@ -3,12 +3,12 @@ Integration notes
 
 `pag` is delivered as one hard block: a flat ASAP7 layout with 26 SRAM macros, a power grid on M8 and M9 that takes its supply from the chip's bumps directly above it, and a 40 x 40 um keep-out in its south-east corner for the chip's process and thermal monitor. Streams enter on the west edge, the four channel ports leave on the east edge, and the clocks, resets, TAP and scan ports sit on the north edge. The south edge has no pins.
 
-These notes are for placing the block in the chip. They describe the current design at commit 4e35a4d (layout final-12), which is not a release. Its RTL is the fourth freeze (commit c870dfc), which the flow at commit 4e35a4d laid out as final-12, with a clock tree built no larger than its gates need. That layout was signed off on the power virus in run signoff-12 and on the sustained workload in run signoff-12w, and its hand-off views were written in run views-12. Release 1.1 (commit d1059e3, layout final-9) remains the last release. The figures below name the run they come from. Every view, table and picture here is made by script from the final database and from sign-off's results. Sign-off passes all 29 checks that apply to the block, the lock check among them (signoff-12). The frozen, antenna, levels and faults checks do not apply, and neither does the record check, since the run wrote the record instead of comparing with it. The workload run passes its power and drop checks. One requirement that sign-off does not check is still open, and it is listed at the end, with what changed from release 1.1.
+These notes are for placing the block in the chip. They describe the current design at commit f6f7439 (layout final-14), which is not a release. Its RTL is the fifth freeze (commit 352a993), which the flow at commit f6f7439 laid out as final-14, with the feet of the south bank channels kept to their own logic in global placement. That layout was signed off on the power virus in run signoff-14 and on the sustained workload in run signoff-14w, and its hand-off views were written in run views-14. Release 1.1 (commit d1059e3, layout final-9) remains the last release. The figures below name the run they come from. Every view, table and picture here is made by script from the final database and from sign-off's results. Sign-off passes all 29 checks that apply to the block, the lock check among them (signoff-14). The frozen, antenna, levels and faults checks do not apply, and neither does the record check, since the run wrote the record instead of comparing with it. The workload run passes its power and drop checks. One requirement that sign-off does not check is still open, and it is listed at the end, with what changed from release 1.1.
 
 Views
 -----
 
-``make views`` writes the views from the final routed database into ``build/views`` (``VIEWS_BUILD`` sets the folder, ``VIEWS_FROM`` the folder of the final database, by default the flow's). Each view is made by the place-and-route tool in a session of its own, one session at a time and on four threads, and the target passes only when every view has been read back by the open tools. On final-12 the whole target took 491 s (views-12).
+``make views`` writes the views from the final routed database into ``build/views`` (``VIEWS_BUILD`` sets the folder, ``VIEWS_FROM`` the folder of the final database, by default the flow's). Each view is made by the place-and-route tool in a session of its own, one session at a time and on four threads, and the target passes only when every view has been read back by the open tools. On final-14 the whole target took 580 s beside a sign-off run (views-14).
 
 .. list-table::
    :header-rows: 1
@@ -43,11 +43,11 @@ A few things about the views are worth knowing before they are used.
 
 - The grid stage makes a port of every bump (``VDD_bump_0`` and so on). The views are written with one pin a net, so the abstract, the power netlist and the timing models have a VDD and a VSS pin with a port for every bump. The GDS is the flow's own and still labels each pad by its bump name.
 - The SRAMs are the kit's abstract macros (``fakeram_256x128`` and ``fakeram7_128x64``). They are empty cells in the GDS, which the chip must fill with the memories' layouts before it is streamed out. Their timing has a typical view only, used at every corner with a 10% derate, so every timing figure that involves them is an estimate.
-- The kit's extraction rules hold one process model, so the three SPEF files carry the same wires and only the cell libraries differ between corners. Sign-off extracts the layout again with OpenRCX. On the same netlist and constraints, OpenSTA reads +18.7 ps of setup slack at the slow corner on our SPEF and the router's timer +18.8 ps (final-12). Sign-off's slack check finds +18.3 ps on its own extraction (signoff-12).
+- The kit's extraction rules hold one process model, so the three SPEF files carry the same wires and only the cell libraries differ between corners. Sign-off extracts the layout again with OpenRCX. On the same netlist and constraints, OpenSTA reads +11.2 ps of setup slack at the slow corner on our SPEF (views-14) and the router's timer +6.2 ps (final-14). Sign-off's slack check finds +20.3 ps on its own extraction (signoff-14).
 - The timing models come from constraints without port drivers, because the model writer would otherwise count a driving cell into every arc. They are written with the constraints' derates loaded (5% early and late, 10% on the SRAMs). A comparison at the fast corner against a model written without them showed the derates in the input setup and hold checks and in the minimum period, while the clock-tree and clock-to-output arcs came out the same, so a chip that derates the block's arcs again counts the derate twice at its inputs. test_mode and scan_en are held at 0 in func and have no checks in the models. The crossing exceptions between tck and clk lie inside the block, and the writer warns that it leaves them out.
 - The written constraints source nothing. The port budgets count from the register nearest the mean clock arrival, which the project's constraints find through sign-off's procedures at read time. The written file names that register directly (``-reference_pin``), as found at the slow corner. The port drivers are written without a library name, so each file holds at every corner.
 
-The read-back on final-12 (views-12) gave the following (``readback.txt`` in the views folder holds the lines):
+The read-back on final-14 (views-14) gave the following (``readback.txt`` in the views folder holds the lines):
 
 .. list-table::
    :header-rows: 1
@@ -58,19 +58,19 @@ The read-back on final-12 (views-12) gave the following (``readback.txt`` in the
      - result
    * - ``pag.lef``
      - OpenROAD
-     - 344.196 x 231.120 um, class BLOCK, 832 signal pins each on one edge (328 west, 396 east, 108 north) and on M4 (426), M6 (298) or M5 (108), VDD and VSS with 17 ports each on M9. Open on M1 to M7 over the keep-out only, blocked over the whole die on M8 and M9
+     - 344.196 x 231.120 um, class BLOCK, 832 signal pins each on one edge (328 west, 396 east, 108 north) and on M4 (427), M6 (297) or M5 (108), VDD and VSS with 17 ports each on M9. Open on M1 to M7 over the keep-out only, blocked over the whole die on M8 and M9
    * - ``pag_*.lib``
      - OpenROAD
-     - each the same 832 pins as the abstract, with clock-tree arcs of clk from 226.4 to 324.5 ps at the slow corner (table below)
+     - each the same 832 pins as the abstract, with clock-tree arcs of clk from 222.3 to 307.0 ps at the slow corner (table below)
    * - ``pag_pwr.v``
      - OpenROAD, with the kit's LEF
-     - 97,872 instances (86,303 standard cells, 11,543 taps and the 26 macros) and 834 ports linked, and all 195,744 supply pins on VDD or VSS
+     - 95,563 instances (83,994 standard cells, 11,543 taps and the 26 macros) and 834 ports linked, and all 191,126 supply pins on VDD or VSS
    * - ``pag.gds``
      - KLayout
-     - top cell ``pag`` of the abstract's size, 418 cells drawn and the two SRAM masters empty, 866 pin labels (the 832 signal pins and 34 bump pads)
+     - top cell ``pag`` of the abstract's size, 412 cells drawn and the two SRAM masters empty, 866 pin labels (the 832 signal pins and 34 bump pads)
    * - ``pag.v``, ``pag_*.spef``, ``pag_*.sdc``
      - OpenSTA
-     - linked and annotated at each corner under each mode's constraints, with no warning but the kit's own. Worst setup +18.7, +99.2 and +134.5 ps and hold +21.6, +12.8 and +7.4 ps in func at the slow, typical and fast corners. BIST reads the same, and shift at least +5,142.2 ps of setup and +8.1 ps of hold
+     - linked and annotated at each corner under each mode's constraints, with no warning but the kit's own. Worst setup +11.2, +96.4 and +124.6 ps and hold +19.7, +10.6 and +6.2 ps in func at the slow, typical and fast corners. BIST reads the same, and shift at least +5,213.1 ps of setup and +8.4 ps of hold
 
 Outline, origin and orientation
 -------------------------------
@@ -108,7 +108,7 @@ The tables below are generated from the final DEF by ``make pin-table`` (``scrip
    :start-after: .. begin north pins
    :end-before: .. end north pins
 
-The scan pins follow chain order across the whole north edge, scan_in[i] and scan_out[i] 0.96 or 1.008 um apart and the pairs 7.056 or 7.104 um apart (final-12). clk sits over the channel of the third north bank pair (x = 148.092 um, between banks 4 and 5), so that the block's tree reaches its root in the central band directly.
+The scan pins follow chain order across the whole north edge, scan_in[i] and scan_out[i] 0.96 or 1.008 um apart and the pairs 7.056 or 7.104 um apart (final-14). clk sits over the channel of the third north bank pair (x = 148.092 um, between banks 4 and 5), so that the block's tree reaches its root in the central band directly.
 
 Power
 -----
@@ -125,7 +125,7 @@ The block has no power ring. Its supply pins are the bump pads on M9, and the ch
 
 VDD and VSS alternate along every row and column, so bumps of one net are 100 um apart along a row or column and 70.7 um apart on the diagonal. The grid position over the keep-out, a VDD bump, is withheld. Under the pads, M9 straps 1.4 um wide alternate VDD and VSS every 2.5 um across the whole block, M8 straps tie them across the rows, and stacks take both down to the M1 and M2 rails and to the macros' M4 supply pins.
 
-Sign-off fed the grid at ideal voltage at points along the straps under each pad, so the block's drop below is counted from the bumps. The specification allows 3% a rail at 1.25 times the power-virus power. Since static drop is linear in power, the block was signed off against 2.4% at the virus power itself (16.8 mV of the typical corner's 0.7 V), and the design plan (Drop estimate) gives the block that whole allowance. The measured worst drop on the virus, 0.86% on VDD and 1.06% on VSS (signoff-12), becomes 1.08% (7.5 mV) and 1.33% (9.3 mV) at 1.25 times the power. The chip's own drop, from its supply to these bumps, adds to that and must stay within the remaining 1.9 points on VDD (13.5 mV) and 1.7 points on VSS (11.7 mV) at 1.25 times the virus power. On average each bump carries 6.5 mA on the virus (77.6 mW at 0.7 V over 17 bumps a net, signoff-12).
+Sign-off fed the grid at ideal voltage at points along the straps under each pad, so the block's drop below is counted from the bumps. The specification allows 3% a rail at 1.25 times the power-virus power. Since static drop is linear in power, the block was signed off against 2.4% at the virus power itself (16.8 mV of the typical corner's 0.7 V), and the design plan (Drop estimate) gives the block that whole allowance. The measured worst drop on the virus, 1.07% on VDD and 1.11% on VSS (signoff-14), becomes 1.34% (9.4 mV) and 1.38% (9.7 mV) at 1.25 times the power. The chip's own drop, from its supply to these bumps, adds to that and must stay within the remaining 1.6 points on each rail (11.6 mV on VDD and 11.3 mV on VSS) at 1.25 times the virus power. On average each bump carries 6.4 mA on the virus (75.6 mW at 0.7 V over 17 bumps a net, signoff-14).
 
 The drop figures are estimates, since they rest on the abstract SRAM models. Of the 50.5 mW of macro power that the analysis counts on the virus (50.2 mW on the workload), 39.4 mW is the specification's figure for one access a cycle (24 x 1.6 mW and 2 x 0.5 mW), which sign-off adds whether or not a macro is accessed, and the other 11.1 mW (10.8 mW) is the SRAM models' own Liberty power. The macros draw most of the block's power, so the drop moves with their models.
 
@@ -138,36 +138,36 @@ Power is taken over each run's steady window, the virus's 20,000 saturated cycle
    :header-rows: 1
 
    * - power (mW)
-     - power virus (signoff-12)
-     - sustained workload (signoff-12w)
+     - power virus (signoff-14)
+     - sustained workload (signoff-14w)
    * - clock-tree buffers and clock gates
-     - 4.18
-     - 4.20
+     - 3.96
+     - 3.97
    * - registers
-     - 8.30
-     - 6.44
+     - 7.96
+     - 6.20
    * - logic
-     - 6.55
-     - 5.32
+     - 6.05
+     - 4.89
    * - hold and repair buffers
-     - 8.11
-     - 4.97
+     - 7.10
+     - 4.34
    * - standard cells together
-     - 27.15
-     - 20.93
+     - 25.07
+     - 19.39
    * - macros
-     - 50.47
-     - 50.19
+     - 50.50
+     - 50.21
    * - total
-     - 77.62
-     - 71.13
+     - 75.57
+     - 69.60
    * - internal, switching and leakage
-     - 19.60, 15.09 and 3.53
-     - 17.33, 10.87 and 3.53
+     - 18.66, 14.04 and 3.48
+     - 16.59, 10.13 and 3.48
 
-The last row splits the power of every instance by kind. It adds up to the total less the 39.4 mW that the analysis adds for the SRAMs' accesses on top of their models' own power. The rows by class come from scripts/power_breakdown.py on the instance tables of signoff-12 and signoff-12w.
+The last row splits the power of every instance by kind. It adds up to the total less the 39.4 mW that the analysis adds for the SRAMs' accesses on top of their models' own power. The rows by class come from scripts/power_breakdown.py on the instance tables of signoff-14 and signoff-14w.
 
-The standard cells draw 1.297 times as much under the virus as under the sustained workload (signoff-12 against signoff-12w), where the specification asks for at least 1.3. Both runs clock the same registers at the block's throughput limit, and the clock tree, the clock gates and leakage draw about 4.4 mW in each. To reach 1.3 the virus would need about 0.06 mW more standard-cell power, or the power that both runs share about 0.23 mW less.
+The standard cells draw 1.293 times as much under the virus as under the sustained workload (signoff-14 against signoff-14w), where the specification asks for at least 1.3. Both runs clock the same registers at the block's throughput limit, and the clock tree, the clock gates and leakage draw about 4.1 mW in each. To reach 1.3 the virus would need about 0.13 mW more standard-cell power, or the power that both runs share about 0.44 mW less. Final-12 of the fourth freeze reached 1.297. Final-14's shorter wires cut both runs, the workload's standard cells from 20.93 to 19.39 mW and the virus's extra data toggling from 6.22 to 5.68 mW, so its ratio is lower.
 
 .. list-table::
    :header-rows: 1
@@ -178,27 +178,27 @@ The standard cells draw 1.297 times as much under the virus as under the sustain
      - where
      - worst within 20 um of the keep-out
    * - VDD
-     - power virus (signoff-12)
-     - 6.02 mV, 0.86%
-     - a repair buffer at the south edge of the core (177.3, 4.6 um)
-     - 5.51 mV
+     - power virus (signoff-14)
+     - 7.49 mV, 1.07%
+     - a leaf buffer of the clock tree's ungated trunk in a south bank channel (81.5, 62.9 um)
+     - 3.22 mV
    * - VSS
-     - power virus (signoff-12)
-     - 7.45 mV, 1.06%
-     - a leaf buffer of the clock tree's ungated trunk in the south row of banks (129.3, 44.3 um)
-     - 5.01 mV
+     - power virus (signoff-14)
+     - 7.75 mV, 1.11%
+     - another such leaf buffer in the westmost south channel (46.8, 40.0 um)
+     - 2.50 mV
    * - VDD
-     - sustained workload (signoff-12w)
-     - 5.88 mV, 0.84%
-     - a filler cell in the south row of banks (238.8, 62.4 um)
-     - 5.38 mV
+     - sustained workload (signoff-14w)
+     - 7.05 mV, 1.01%
+     - the same trunk leaf buffer as on the virus (81.5, 62.9 um)
+     - 3.21 mV
    * - VSS
-     - sustained workload (signoff-12w)
-     - 7.15 mV, 1.02%
-     - the same trunk leaf buffer as on the virus (129.3, 44.3 um)
-     - 4.83 mV
+     - sustained workload (signoff-14w)
+     - 7.50 mV, 1.07%
+     - the same trunk leaf buffer as on the virus (46.8, 40.0 um)
+     - 2.40 mV
 
-The worst drop on VSS lies at a leaf buffer of the ungated clock trunk, which switches in every cycle on both workloads. On VDD it lies at the south edge of the core on the virus, and in the south row of banks on the workload. Because each SRAM is clocked only when it is accessed, the macros draw less than the cells around them. The pictures show each rail's drop over the block, every map square at its worst point, each macro at its own node, with the bump pads of the rail's net, the keep-out and the worst point marked. The scale ends at the 2.4% limit. They are drawn by ``make drop-maps`` (``scripts/drop_map.py``) from sign-off's voltage files, with the runs named on the command line. Each map names the first instance that it finds at the worst point, which can be a filler cell beside the cells that draw the current.
+The worst drop on both rails lies at leaf buffers of the ungated clock trunk in the south bank channels, which switch in every cycle on both workloads. Because each SRAM is clocked only when it is accessed, the macros draw less than the cells around them. The pictures show each rail's drop over the block, every map square at its worst point, each macro at its own node, with the bump pads of the rail's net, the keep-out and the worst point marked. The scale ends at the 2.4% limit. They are drawn by ``make drop-maps`` (``scripts/drop_map.py``) from sign-off's voltage files, with the runs named on the command line. Each map names the first instance that it finds at the worst point, which can be a filler cell beside the cells that draw the current.
 
 .. image:: drop_virus.png
    :width: 100%
@@ -247,28 +247,28 @@ The two clocks are asynchronous, and the only crossings are the BIST handshake i
      - model, clk min and max tree
      - model, tck min and max tree
    * - slow
-     - 313.8 ps
-     - 52.6 ps
-     - 119.6 ps
-     - 3.2 ps
-     - 226.4 to 257.8, 293.1 to 324.5 ps
-     - 97.9 to 128.9, 106.0 to 137.1 ps
+     - 295.0 ps
+     - 41.6 ps
+     - 117.6 ps
+     - 1.9 ps
+     - 222.3 to 254.2, 275.2 to 307.0 ps
+     - 80.8 to 109.3, 87.2 to 115.7 ps
    * - typical
-     - 239.6 ps
-     - 41.2 ps
-     - 90.1 ps
-     - 3.1 ps
-     - 173.5 to 196.0, 224.6 to 247.2 ps
-     - 74.8 to 97.9, 81.1 to 104.2 ps
+     - 226.1 ps
+     - 31.8 ps
+     - 85.2 ps
+     - 2.7 ps
+     - 170.2 to 193.1, 211.8 to 234.6 ps
+     - 61.4 to 81.9, 66.4 to 87.4 ps
    * - fast
-     - 199.3 ps
-     - 34.8 ps
-     - 74.6 ps
-     - 2.9 ps
-     - 144.7 to 162.3, 187.2 to 204.8 ps
-     - 62.3 to 80.6, 67.7 to 86.0 ps
+     - 191.6 ps
+     - 30.6 ps
+     - 68.7 ps
+     - 3.9 ps
+     - 140.9 to 158.8, 179.9 to 197.7 ps
+     - 50.5 to 66.2, 55.7 to 72.3 ps
 
-The clock report (``scripts/clock_report.tcl``, the project's own check, on final-12) times the latest arrival at any register or macro clock pin with the 5% derate, and the skew between the midpoints of each pin's early and late arrival. The models' arcs (views-12) are without derates, and each spans the model table's input slews at the clock pin. Sign-off's clocks check gives a latency of 269.5 ps and a skew of 51.4 ps at the slow corner, and 16.0 ps between the registers on port paths (signoff-12). The largest skew is between a register of the tracker and one of the read crossbar, since the tree is built to a 40 ps skew target to keep its power down (design plan, Clock tree size). Every SRAM is clocked through a gate of its own beside its pin, aimed 10 ps ahead of its write-data registers. The report gives the same figures in func, shift and BIST at every corner. In shift, test_mode and scan_en hold all 191 clock gates open. Under that case analysis the timer drops the gate arc that passes the rising edge, so it would see no register behind a gate, and the report therefore lifts the case analysis on both ports for its own session. It measures all 18,729 clk pins in shift as in func (final-12).
+The clock report (``scripts/clock_report.tcl``, the project's own check, on final-14) times the latest arrival at any register or macro clock pin with the 5% derate, and the skew between the midpoints of each pin's early and late arrival. The models' arcs (views-14) are without derates, and each spans the model table's input slews at the clock pin. Sign-off's clocks check gives a latency of 256.7 ps and a skew of 40.6 ps at the slow corner, and 17.5 ps between the registers on port paths (signoff-14). The largest skew at the slow corner is between a register of the read crossbar and one of the host intake, since the tree is built to a 40 ps skew target to keep its power down (design plan, Clock tree size). Every SRAM is clocked through a gate of its own beside its pin, aimed 10 ps ahead of its write-data registers. The report gives the same figures in func, shift and BIST at every corner. In shift, test_mode and scan_en hold all 191 clock gates open. Under that case analysis the timer drops the gate arc that passes the rising edge, so it would see no register behind a gate, and the report therefore lifts the case analysis on both ports for its own session. It measures all 18,731 clk pins in shift as in func (final-14).
 
 Resets
 ------
@@ -426,16 +426,16 @@ Scan
      - 136
      - scan_in[47] to scan_out[47]
 
-The chains hold 18,837 flops (final-12), every flop but the two stages of each reset synchronizer. They are stitched by location after the first global placement, so their order follows the layout and changes with every rebuild. The tester takes it from the final netlist. Each flop passes its QN to the next one's SI, since the kit's scan flops have no Q output, so the patterns take their polarity from the netlist as well. The project's scan-shift simulation of the final netlist passes all 48 chains with 462 shifts of a random pattern (final-12).
+The chains hold 18,839 flops (final-14), every flop but the two stages of each reset synchronizer. They are stitched by location after the first global placement, so their order follows the layout and changes with every rebuild. The tester takes it from the final netlist. Each flop passes its QN to the next one's SI, since the kit's scan flops have no Q output, so the patterns take their polarity from the netlist as well. The project's scan-shift simulation of the final netlist passes all 48 chains with 462 shifts of a random pattern (final-14).
 
 For shift, the chip drives scan_en and test_mode high and runs both clk and tck at 100 MHz. Every clock gate's test enable is test_mode or scan_en, so the gated registers shift too. For capture scan_en goes low, and test_mode can stay high to hold the clock gates open. Both come from the chip's test controller, test_mode held for the whole test and scan_en switched between shift and capture. Only shift is a constrained mode, at 10 ns with 4 ns outside each scan port. Capture, and scan_en's change between shift and capture, are not timed. In func and BIST both must be 0, and the scan outputs carry no meaning.
 
 Open items
 ----------
 
-The router left no marker on final-12, and no pin of the test nets is over the 320 ps slew limit (worst 260.6 ps at the slow corner in the finishing stage, at ``u_chan[1].u_port.u_entry[2].u_cg.u_icg/SE``). Sign-off's electrical check passes all 19 of its items, with 258.3 ps at ``hold38183/Y`` as its worst slew, and its routing check passes all 6. Its slack check passes all 54 items, with +18.3 ps of setup slack at the slow corner and +6.9 ps of hold slack at the fast corner as the worst (signoff-12). One miss is left:
+The router left no marker on final-14, and no pin of the test nets is over the 320 ps slew limit (worst 270.9 ps at the slow corner in the finishing stage, at ``rebuffer965/A``). Sign-off's electrical check passes all 19 of its items, with 261.8 ps at ``rebuffer965/A`` as its worst slew, and its routing check passes all 6. Its slack check passes all 54 items, with +20.3 ps of setup slack at the slow corner and +6.1 ps of hold slack at the fast corner as the worst (signoff-14). One miss is left:
 
-- The power virus draws only 1.297 times the sustained workload's standard-cell power, where the specification asks for at least 1.3 (``scripts/virus_ratio.py`` on signoff-12 and signoff-12w: 27.15 against 20.93 mW). It was 1.29 in release 1.1. Sign-off does not count this requirement, so the design is not signed off against its specification.
+- The power virus draws only 1.293 times the sustained workload's standard-cell power, where the specification asks for at least 1.3 (``scripts/virus_ratio.py`` on signoff-14 and signoff-14w: 25.07 against 19.39 mW). It was 1.29 in release 1.1 and 1.297 on final-12 of the fourth freeze. Sign-off does not count this requirement, so the design is not signed off against its specification.
 
 Beyond this miss, the SRAMs are the kit's abstract macros: the GDS has no layout for them, their timing is a typical view used at every corner, and the drop figures rest on their models, so all of these are estimates.
 
@@ -445,8 +445,9 @@ Changes from release 1.1
 - Status reports now enter the status queue in the order they arose, and a report that waits for room keeps its place (interface specification, Status stream). In release 1.1 the sequencer took waiting unit completions from the channels in turn, and the queue took reports by a fixed priority of their sources in every cycle. Where reports arise within a few cycles of each other, or wait for room, the order that the chip sees at st_data can therefore differ from release 1.1's.
 - With room in the queue, a read-back report whose fault is not in a first header now enters one cycle later than in release 1.1, so a host report that arose in the same cycle goes ahead of it.
 - A core reset keeps a BIST acknowledge that is already high, with its result, until the request falls (Resets above). In release 1.1 such a reset could hand the test data register a cleared result, so a refused, aborted or failing start could read as a clean pass.
-- The stream and channel pins keep their edges, layers and bands, but the pin placer orders them within each band from the netlist, and their positions changed again. On the west edge the host-write stream now takes the lower part of the band and the read-back stream shares the upper part with the status stream, the other way round from release 1.1. On the east edge channel 2's data and CRC are now the lowest and channel 0's the highest, where channel 0's were the lowest. Take every position from this layout's abstract or the tables above. On the north edge the scan pins and clk keep their places, while the resets, tck and the TAP pins, scan_en and test_mode moved along the edge again.
-- The clock tree is smaller: 1,416 buffers against release 1.1's 2,119, built to a 40 ps skew target, with an ICGx4 in place of the ICGx2 at each SRAM (design plan, Clock tree size). The project's own clock report gives 313.8 ps of insertion and 52.6 ps of skew on clk at the slow corner, against 329.2 and 51.7 ps in release 1.1, and 119.6 and 3.2 ps on tck, against 138.4 and 2.5 ps. The models' clock-tree arcs at the slow corner moved from 242.7 to 327.6 ps to 226.4 to 324.5 ps on clk, and from 96.2 to 124.2 ps to 97.9 to 137.1 ps on tck.
-- The layout holds 86,303 standard cells without taps and fill, against 83,616 in release 1.1, with 8,912 hold cells against 7,046 and the same 191 clock gates. The scan chains hold 18,837 flops against 18,798.
-- The worst drop on the virus is 0.86% on VDD and 1.06% on VSS, against 0.87% and 0.77% in release 1.1, so VSS is now the worse rail and leaves the chip 1.7 points of the budget instead of 2.0. The virus draws 77.6 mW in all, against 76.7 mW, and the sustained workload's standard cells 20.93 mW, against 20.40 mW.
-- The ports and their budgets are unchanged, and so is their behaviour apart from the status order and the BIST result above (interface specification).
+- A configuration packet no longer holds a read-back first header that was taken in or before the cycle of its last beat (interface specification, Configuration). In release 1.1 such a header, waiting in the intake behind the end of the plane-page before it or behind a report, was held, the packet was answered (and a valid setting applied) first, and the plane-page was then checked under the new setting. Now the plane-page is checked under the setting in force, and the answer comes once it has been committed or dropped, so it is busy where that plane-page opens or stages a unit.
+- The stream and channel pins keep their edges, layers and bands, but the pin placer orders them within each band from the netlist, and their positions changed again. On the west edge the host-write stream takes the lower part of the band, the read-back stream the middle and the status stream the top. On the east edge channel 3's data and CRC are now the lowest and channel 1's the highest. Take every position from this layout's abstract or the tables above. On the north edge the scan pins and clk keep their places, while the resets, tck and the TAP pins, scan_en and test_mode moved along the edge again.
+- The clock tree is smaller: 1,396 buffers against release 1.1's 2,119, built to a 40 ps skew target, with an ICGx4 in place of the ICGx2 at each SRAM (design plan, Clock tree size). The project's own clock report gives 295.0 ps of insertion and 41.6 ps of skew on clk at the slow corner, against 329.2 and 51.7 ps in release 1.1, and 117.6 and 1.9 ps on tck, against 138.4 and 2.5 ps. The models' clock-tree arcs at the slow corner moved from 242.7 to 327.6 ps to 222.3 to 307.0 ps on clk, and from 96.2 to 124.2 ps to 80.8 to 115.7 ps on tck.
+- The layout holds 83,994 standard cells without taps and fill, against 83,616 in release 1.1, with 7,754 hold cells against 7,046 and the same 191 clock gates. The scan chains hold 18,839 flops against 18,798.
+- The worst drop on the virus is 1.07% on VDD and 1.11% on VSS, against 0.87% and 0.77% in release 1.1, so the chip is left 1.6 points of the budget on each rail instead of 1.9 and 2.0. The virus draws 75.6 mW in all, against 76.7 mW, and the sustained workload's standard cells 19.39 mW, against 20.40 mW.
+- The ports and their budgets are unchanged, and so is their behaviour apart from the status order, the BIST result and the configuration boundary above (interface specification).

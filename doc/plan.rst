@@ -565,7 +565,7 @@ RTL freeze
 
 The RTL was first frozen at commit 1999e13, whose netlist the first and second layout passes carry (runs route-3 to final-6). It is frozen again at commit 3af007b, at 64 tracker entries, after the changes that the review of those passes called for: the tracker size, the die turn for two waiting intakes, the removed commit failure, the framing of sectors by count, the drop count of a late sector header, and the clock gates of the register groups that hold between loads. The third freeze, at commit 3c6627b, adds the clock gates of the power recovery (Power recovery below, review rows CR-6 to CR-10); it changes nothing at the ports. From a freeze on, a change to rtl/ needs a reason from a report, a review or a failing test, written in its commit.
 
-The outline follows from the frozen netlist. The flow's synthesis of 3af007b gives 65,945 standard cells of 10,275 um2 (by the cells' LEF sizes, as the floorplan stage counts them), and the 26 macros take 34,430 um2, together 44,705 um2. At 58% starting utilization the core must hold 44,705 / 0.58 = 77,078 um2, which at 3:2 is 340.0 x 226.7 um. The core height is kept to whole groups of eight rows (2.16 um), so that the north bank row has its pins on the M4 tracks: the nearest is 105 groups, 226.8 um. The width is then 77,078 / 226.8 = 339.85 um, rounded up to whole sites, 339.876 um (6,294 sites). The core is 339.876 x 226.8 um (77,084 um2, 3:2 within 0.1%), and with the 2.16 um margin on every side the die is 344.196 x 231.12 um, or 79,551 um2. The floorplan stage places this outline as fixed figures, so that the outline, the macros and the pins no longer move with a new synthesis, and it stops when a netlist fills more than 58.1% of the core (58% with the 0.1-point tolerance that the aspect has too). The fourth freeze fills 58.06% of it. The specification's die-area goal is this outline, at most 79,551 um2.
+The outline follows from the frozen netlist. The flow's synthesis of 3af007b gives 65,945 standard cells of 10,275 um2 (by the cells' LEF sizes, as the floorplan stage counts them), and the 26 macros take 34,430 um2, together 44,705 um2. At 58% starting utilization the core must hold 44,705 / 0.58 = 77,078 um2, which at 3:2 is 340.0 x 226.7 um. The core height is kept to whole groups of eight rows (2.16 um), so that the north bank row has its pins on the M4 tracks: the nearest is 105 groups, 226.8 um. The width is then 77,078 / 226.8 = 339.85 um, rounded up to whole sites, 339.876 um (6,294 sites). The core is 339.876 x 226.8 um (77,084 um2, 3:2 within 0.1%), and with the 2.16 um margin on every side the die is 344.196 x 231.12 um, or 79,551 um2. The floorplan stage places this outline as fixed figures, so that the outline, the macros and the pins no longer move with a new synthesis, and it stops when a netlist fills more than 58.1% of the core (58% with the 0.1-point tolerance that the aspect has too). The fourth freeze filled 58.06% of it, and the fifth fills 58.00%. The specification's die-area goal is this outline, at most 79,551 um2.
 
 Second layout pass
 ------------------
