@@ -145,10 +145,14 @@ The project's own checks pass but the virus ratio: the clock report in every mod
 
 The virus ratio fell below the 1.297 of final-12, which this work was to keep. scripts/power_breakdown.py on the two pairs of instance tables shows why. The power that both runs share fell by 0.23 mW (clock-tree buffers and clock gates, 4.20 to 3.97 mW on the workload), while final-14's wires, 939 mm in all against final-12's 964 mm by sign-off's count, cut what the virus adds by its data toggling by 0.54 mW, from 6.22 to 5.68 mW (repair buffers 2.89 to 2.53, registers 1.86 to 1.76, logic 1.23 to 1.17 mW). Keeping 1.297 would need about 0.25 mW less of the shared power, and 1.3 about 0.44 mW. No further attempt was made on the ratio here, and its pending row names final-14 and these runs.
 
+Hold cells
+----------
+
+make hold-census on final-14 (run hold-census-2, after the sign-off) charges the 7,649 cells that hold repair named, of the layout's 7,754 delay cells, to the pins they serve: 4,487 on the SRAMs' write-data inputs (median slack without them -16.7 ps), 2,211 on scan inputs, 434 on register data inputs (419 behind input ports) and 517 on the SRAMs' address, write-enable and chip-enable inputs and on logic. 7,134 of them are bound at the fast corner alike in func, shift and BIST. final-12's 8,912 were not counted this way, so the two layouts are not compared by pin.
+
 Not run or not checked
 ----------------------
 
-- make hold-census was not run on final-14, so where its 7,754 hold cells stand is not known.
 - The directed bench was written from the interface specification and run on both freezes; the protocol models were not run again, since the repair changes no rule of the protocol.
 - The layout of final-13 was stopped in detailed routing and never signed off. The two region trials stopped at placement and were not kept.
 - The ratio figure that this work was asked to keep, 1.297, is not kept (above).

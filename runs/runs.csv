@@ -1,4 +1,5 @@
 run,commit,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC,cell area um2,cells,note
+hold-census-2,f6f7439,make hold-census on final-14 (after signoff-14),,,,,,,,7649 named hold cells: 4487 on SRAM write-data inputs; 2211 on scan inputs; 434 on register data inputs (419 behind input ports); 517 on other SRAM inputs and logic; 7134 bound at the fast corner in every mode
 ci-route-11,f6f7439,make ci from a fresh clone with an empty HOME: layout through 6_final (lanes side by side; beside signoff-14 and views-14),+6.2,0,+6.2,552 tracks at global route,0 router markers,47851 (design area),83994,final-14 byte for byte (DEF MD5 e5506791); every CI step passes; 48.4 min beside a whole sign-off
 views-14,f6f7439,make views on final-14 (beside signoff-14 and ci-route-11),,,,,,,,every view written and read back in 580 s; OpenSTA on the views: setup +11.2 ps (SS) and hold +6.2 ps (FF) in func
 signoff-14w,f6f7439,signoff run -D workload=workload --only power and ir on final-14 (beside signoff-14),,,,,,,,69.60 mW (19.39 of it standard cells over the workload's window); drop 1.07% (7.50 mV; limit 2.4); pass
