@@ -48,7 +48,7 @@ Sign-off's bench, coverage and mutants on the fifth freeze (build/signoff/functi
 Layout final-13, stopped
 ------------------------
 
-The flow at commit 7b5ce78 laid the fifth freeze out with the settings of final-12. Its placement drew 372 cells of channel port 3 into the foot of a south bank channel (final-12 had drawn 437 of channel port 2 into another), and the read crossbar's channel selects came with them. Global routing overflowed by 1,464 tracks, the tightest gcell at 123% at the foot of the channel at x = 176.8 to 191.4 um, 876 of them on M6, the one horizontal layer over the banks. Setup was +0.5 ps after repair on the first global route, but -127.3 ps once hold repair's 6,490 buffers had been routed incrementally through that foot:
+The flow at commit 7b5ce78 laid the fifth freeze out with the settings of final-12. Its placement drew 372 cells of channel port 3 into the lowest 20 um of the south bank channels (final-12 had drawn 437 of channel port 2 there), and the read crossbar's channel selects came with them. Global routing overflowed by 1,464 tracks, the tightest gcell at 123% just west of the foot of the channel at x = 176.8 to 191.4 um, 876 of them on M6, the one horizontal layer over the banks. Setup was +0.5 ps after repair on the first global route, but -127.3 ps once hold repair's 6,490 buffers had been routed incrementally through that foot:
 
 ::
 
@@ -58,9 +58,9 @@ The flow at commit 7b5ce78 laid the fifth freeze out with the settings of final-
    233.64  724.96 v u_chan[3].u_port._2344_/Y (OA332x1_ASAP7_75t_SL)
           -127.25   slack (VIOLATED)
 
-The same nets gave +69 ps with placement estimates, and a full global route of the repaired netlist gave -21.4 ps, so the loss was in the routes through the foot. The detailed router then circled six same-net markers at that foot (x = 175.6 to 176.5 um, y below 2 um) for 15 minutes, and the run was stopped.
+The worst path into the same register read +69 ps on placement estimates, and a full global route of the same database gave -21.4 ps as the worst setup, so the loss was in the incremental routes through the foot. The detailed router then circled six same-net markers at that foot (x = 175.6 to 176.5 um, y below 2 um) for 15 minutes, and the run was stopped.
 
-Two trials put the channel ports in an inclusive region over the central band and the ends of the bank rows. Both the placer and the legalizer treat any region as a fence, so the tracker and both intakes were pushed out of the band, cells moved up to 86 um in legalization, and setup was -138 and -180 ps at placement. Both were dropped.
+Two trials put the channel ports in an inclusive region, the first over the central band, the second over the band and the ends of the bank rows (and again as a suggested region, with the same result). The placer and the legalizer treat any region as a fence, so the tracker and both intakes were pushed out of the band, cells moved up to 86 um in legalization, and setup was -138 and -180 ps at placement. Both were dropped.
 
 Layout final-14
 ---------------
