@@ -145,6 +145,32 @@ The project's own checks pass but the virus ratio: the clock report in every mod
 
 The virus ratio fell below the 1.297 of final-12, which this work was to keep. scripts/power_breakdown.py on the two pairs of instance tables shows why. The power that both runs share fell by 0.23 mW (clock-tree buffers and clock gates, 4.20 to 3.97 mW on the workload), while final-14's wires, 939 mm in all against final-12's 964 mm by sign-off's count, cut what the virus adds by its data toggling by 0.54 mW, from 6.22 to 5.68 mW (repair buffers 2.89 to 2.53, registers 1.86 to 1.76, logic 1.23 to 1.17 mW). Keeping 1.297 would need about 0.25 mW less of the shared power, and 1.3 about 0.44 mW. No further attempt was made on the ratio here, and its pending row names final-14 and these runs.
 
+Clock gates, a lead for the ratio
+---------------------------------
+
+The clock-tree stage ends with 117 of the 165 register-group clock gates at ICGx8DC and 29 at ICGx6p67DC, where synthesis gave ICGx1. Swapping all 165 to ICGx3_ASAP7_75t_SL on final-14's routed database, with nothing else changed, moved scripts/tree_power.tcl's estimate under signoff-14's activity as follows (the estimate reads the ratio about 0.002 below sign-off on final-14):
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - cells, virus (mW)
+     - cells, workload (mW)
+     - core clock tree, workload (mW)
+     - ratio
+   * - final-14
+     - 25.389
+     - 19.661
+     - 3.360
+     - 1.291
+   * - final-14 with the gates at ICGx3
+     - 24.733
+     - 19.007
+     - 2.974
+     - 1.301
+
+A trial of the flow (final-15, not committed) set the gates to ICGx3 before the tree was built and marked them dont-touch before setup repair. It routed with +6.6 ps of setup and +6.4 ps of hold and no marker, but it still ended with 111 ICGx8DC gates: the tree-repair step that evens the tree after the SRAM clock pins are hung sizes the gates, and it ran before the dont-touch. Its sign-off was stopped within a minute, and the change was not kept. A next attempt must hold the gates' size through that step as well, and its timing, skew and hold are not known.
+
 Hold cells
 ----------
 
@@ -155,4 +181,4 @@ Not run or not checked
 
 - The directed bench was written from the interface specification and run on both freezes; the protocol models were not run again, since the repair changes no rule of the protocol.
 - The layout of final-13 was stopped in detailed routing and never signed off. The two region trials stopped at placement and were not kept.
-- The ratio figure that this work was asked to keep, 1.297, is not kept (above).
+- The ratio figure that this work was asked to keep, 1.297, is not kept (above). The clock-gate lead was estimated only, not signed off.
