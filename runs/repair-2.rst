@@ -169,7 +169,7 @@ The clock-tree stage ends with 117 of the 165 register-group clock gates at ICGx
      - 2.974
      - 1.301
 
-A trial of the flow (final-15, not committed) set the gates to ICGx3 before the tree was built and marked them dont-touch before setup repair. It routed with +6.6 ps of setup and +6.4 ps of hold and no marker, but it still ended with 111 ICGx8DC gates: the tree-repair step that evens the tree after the SRAM clock pins are hung sizes the gates, and it ran before the dont-touch. Its sign-off was stopped within a minute, and the change was not kept. A next attempt must hold the gates' size through that step as well, and its timing, skew and hold are not known.
+A trial of the flow (final-15, not committed) set the gates to ICGx3 before the tree was built and marked them dont-touch before setup repair. It routed with +6.6 ps of setup and +6.4 ps of hold and no marker, but it still ended with 111 ICGx8DC gates, already in the clock-tree stage's database. Either the tree builder or the tree-repair step that evens the tree after the SRAM clock pins are hung sized them up again, both before the dont-touch was set; which of them was not checked. Its sign-off was stopped within a minute, and the change was not kept. A next attempt must hold the gates' size through both, and its timing, skew and hold are not known.
 
 Hold cells
 ----------

@@ -1,5 +1,5 @@
 run,commit,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC,cell area um2,cells,note
-final-15,uncommitted,6_final and GDS (trial: register-group clock gates set to ICGx3 before the tree; sign-off stopped),+6.6,0,+6.4,675 tracks at global route,0 router markers,47924 (design area),84298,the tree-repair step sized the gates up again (111 ICGx8DC); not kept
+final-15,uncommitted,6_final and GDS (trial: register-group clock gates set to ICGx3 before the tree; sign-off stopped),+6.6,0,+6.4,675 tracks at global route,0 router markers,47924 (design area),84298,the gates were sized up again within the clock-tree stage (111 ICGx8DC); not kept
 gate-size-est-1,221f931,power estimate (scripts/tree_power.tcl) of final-14 with the 165 register-group clock gates swapped to ICGx3,,,,,,,,cells virus 25.389 to 24.733 mW and workload 19.661 to 19.007 mW; ratio estimate 1.291 to 1.301; not signed off
 hold-census-2,f6f7439,make hold-census on final-14 (after signoff-14),,,,,,,,7649 named hold cells: 4487 on SRAM write-data inputs; 2211 on scan inputs; 434 on register data inputs (419 behind input ports); 517 on other SRAM inputs and logic; 7134 bound at the fast corner in every mode
 ci-route-11,f6f7439,make ci from a fresh clone with an empty HOME: layout through 6_final (lanes side by side; beside signoff-14 and views-14),+6.2,0,+6.2,552 tracks at global route,0 router markers,47851 (design area),83994,final-14 byte for byte (DEF MD5 e5506791); every CI step passes; 48.4 min beside a whole sign-off
